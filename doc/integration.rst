@@ -35,8 +35,13 @@ Clocks
 with its rising edges on every second rising edge of ``clk``. The block
 times the two clocks together and has no synchronizer between them, so the
 divided clock must arrive at the block's pin with the same insertion delay
-as ``clk``, within the skew that the chip's clock plan allows for a
-synchronous crossing. Both clocks run at 100 MHz, in phase, in scan shift.
+as ``clk``. The block was closed with 30 ps of skew between the two pins in
+either direction added to the uncertainty of every path between the clocks,
+so the chip must keep the skew between the rising edges of ``s_axi_aclk``
+and ``clk`` at the block's pins within 30 ps at every corner, and check it in
+its own timing. The block's Liberty view does not show its inner paths
+between the two clocks, so the chip's timing of the view alone does not
+cover this. Both clocks run at 100 MHz, in phase, in scan shift.
 
 Timing budgets
 --------------
@@ -54,7 +59,11 @@ other ports     50% of their period
 =============== ====================== =============================================
 
 ``rst_n`` and ``s_axi_aresetn`` are asynchronous. Each must be held low for
-at least three cycles of its clock with the clock running.
+at least three cycles of its clock with the clock running. The block
+synchronizes each pin in both directions, so its outputs change only after
+clock edges, also when a reset asserts. A core reset loses every frame that
+the block holds, so the port that deals frames to the block must restart its
+dealing and collecting order after it.
 
 Power
 -----

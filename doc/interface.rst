@@ -23,7 +23,7 @@ port               dir   width  clock      function
 ``dec_last``       out   1      clk        marks the 51st beat of a frame
 ``dec_fail``       out   1      clk        with ``dec_last``: the frame was not seen to satisfy every check
 ``dec_ready``      in    1      clk        beat taken when high with ``dec_valid``
-``s_axi_aclk``     in    1                 AXI clock, 1,818 ps, rising edges on every second ``clk`` rising edge
+``s_axi_aclk``     in    1                 AXI clock, 1,818 ps, rising edges on every second ``clk`` rising edge, within 30 ps of it
 ``s_axi_aresetn``  in    1      async      AXI reset, active low
 ``s_axi_aw*``      both         s_axi_aclk ``awaddr[7:0]``, ``awvalid``, ``awready``
 ``s_axi_w*``       both         s_axi_aclk ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``
@@ -50,7 +50,9 @@ A frame is 256 beats, the last with ``sym_last``. A frame with ``sym_last``
 on an earlier beat is dropped, and the following beat starts a new frame. A
 frame whose 256th beat lacks ``sym_last`` is dropped, and the beats that
 follow are discarded up to and including the next one with ``sym_last``.
-Each dropped frame adds one to ``FRAMES_DROPPED``.
+Each dropped frame adds one to ``FRAMES_DROPPED``, and a blank frame takes
+its place at the output (below), so each run of accepted beats that ends
+with ``sym_last`` gives one output frame.
 
 Decoded output
 --------------
@@ -58,9 +60,14 @@ Decoded output
 A beat is taken at a rising edge of ``clk`` where ``dec_valid`` and
 ``dec_ready`` are both high. While ``dec_valid`` is high and ``dec_ready``
 low, ``dec_data``, ``dec_last`` and ``dec_fail`` hold. ``dec_valid`` is low
-while the core is in reset. Frames leave in the order in which they arrived,
-51 beats each, and the decoder stalls once its memories are full while the
-output is held. ``dec_fail`` is valid only with ``dec_last``.
+while the core is in reset. Frames leave in the order in which their first
+input beats were accepted, 51 beats each, also when a later frame stops
+early and ends its decoding first, and the decoder stalls once its memories
+are full while the output is held. ``dec_fail`` is valid only with
+``dec_last``.
+
+A dropped frame leaves in its turn as a blank frame: 51 beats of zero data,
+with ``dec_last`` on the 51st and ``dec_fail`` set with it.
 
 Throughput and latency
 ----------------------
@@ -91,7 +98,8 @@ Other bits of CONFIG read as zero. ``wstrb`` selects the bytes of CONFIG that
 a write changes. The counters wrap at 2^32. The decoder takes CONFIG when a
 frame's decoding starts, so a write affects the frames that start after it.
 A frame counts in FRAMES_OUT, FRAMES_FAILED and ITERATIONS when its first
-output beat is offered.
+output beat is offered. A blank frame counts in FRAMES_OUT and FRAMES_FAILED
+and adds nothing to ITERATIONS.
 
 AXI4-Lite transfers
 -------------------
@@ -113,18 +121,35 @@ at the edge where the read address is accepted.
 Resets
 ------
 
-A reset asserts at once, asynchronously, and is released after two rising
-edges of its clock. It must last at least three cycles of its clock with the
-clock running. During a core reset ``sym_ready`` and ``dec_valid`` are low.
-During an AXI reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
+Both reset pins are asynchronous inputs, and the block synchronizes each to
+its clock in both directions. A domain enters reset just after the second
+rising edge of its clock at which its pin is seen low, and leaves it just
+after the second rising edge at which the pin is seen high again. A pin that
+changes within the set-up window of an edge may be seen at that edge or at
+the next one. No output changes between clock edges, also when a reset
+asserts. A reset must last at least three cycles of its clock with the clock
+running. During a core reset ``sym_ready`` and ``dec_valid`` are low. During
+an AXI reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer completed at an
+edge before the domain entered reset counts as completed: an input beat or
+an AXI request taken there is then lost with the reset, and an output beat
+taken there has been delivered.
 
 ================== ================================================================================
 reset              effect
 ================== ================================================================================
-core alone         frames in flight are lost, counters clear, CONFIG keeps its value; the first beat accepted after the release starts a frame
+core alone         every frame held is lost (up to four), and a frame being sent stops without ``dec_last``; counters clear, CONFIG keeps its value; the first beat accepted after the release starts a frame. The sender must restart its dealing and collecting order
 AXI alone          CONFIG returns to its reset value and an access in progress is dropped; decoding goes on
 ================== ================================================================================
 
 Reads of the counters during a core reset return zero. Every port accepts a
 transfer in the first cycle after its reset ends.
+
+Clock skew at the pins
+----------------------
+
+The rising edges of ``s_axi_aclk`` may reach the block's pin up to 30 ps
+before or after the matching rising edges of ``clk``, at every corner. The
+block's constraints add this skew to the setup and hold uncertainty of every
+path between the two clocks, in both directions. A chip that cannot keep the
+skew within 30 ps at the pins must not use the block as it is.

@@ -262,10 +262,14 @@ Frame slots and flow
 ~~~~~~~~~~~~~~~~~~~~
 
 The message memory holds four frames (loading, two decoding, one done) and
-the symbol memory three. A frame is given a message slot and a symbol slot
-when its first beat is accepted. It is then loaded, waits for one of the two
-decoding contexts, decodes, is flushed and waits to be unloaded. Frames are
-unloaded and sent in the order in which they arrived.
+the symbol memory three. A frame is given a message slot and a symbol slot,
+and its place in the output order, when its first beat is accepted. It is
+then loaded, waits for one of the two decoding contexts, decodes, is flushed
+and waits to be unloaded. Frames are unloaded and sent in the order in which
+their first beats were accepted, whatever order their decoding ends in. A
+frame that stops early behind an older frame that still decodes keeps its
+message and symbol slots until the older frame has been unloaded and its own
+turn comes.
 
 Early and late ``sym_last``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,6 +278,16 @@ A frame whose ``sym_last`` comes before its 256th beat is dropped, and the
 next beat starts a new frame. A frame whose 256th beat has no ``sym_last`` is
 dropped, and later beats are discarded up to and including the next beat with
 ``sym_last``. Each dropped frame is counted.
+
+A dropped frame keeps its place in the output order. It holds its message and
+symbol slots like any other frame, skips decoding when its turn to start
+comes, and is unloaded in its turn as a *blank frame*: 51 beats whose data
+are all zero, with ``dec_fail`` set on the last. So every run of input beats
+that ends with ``sym_last`` gives exactly one output frame, and a receiver
+that deals frames to several decoders and collects them in turn stays
+aligned. A blank frame counts in FRAMES_OUT and FRAMES_FAILED when it is
+offered and adds no iterations. The reference model gives the same blank
+frame for a dropped frame.
 
 Memories
 --------
@@ -302,18 +316,36 @@ timed together, and no signal between them needs a synchronizer.
 Configuration registers live in the AXI domain and are taken by the core at
 the start of each frame. Counters live in the core domain.
 
-Each reset passes a two-stage ``reset_sync`` that asserts at once and
-releases after two edges of its clock. Other registers take the synchronized
-reset synchronously, and the synchronized reset forces the domain's port
-handshakes low at once. A reset must last at least three cycles of its clock,
-with the clock running. In test mode the synchronizer output is bypassed
-from the pin.
+The rising edges of ``s_axi_aclk`` may reach the block's pin up to 30 ps
+before or after the matching edges of ``clk``. The constraints add these
+30 ps to the setup and the hold uncertainty of every path between the two
+clocks, in both directions, so the crossings hold within that skew, and chip
+integration must keep the skew at the pins within it at every corner.
 
-A reset of the core alone empties the decoder. Frames in flight are lost,
-``sym_ready`` and ``dec_valid`` are low during the reset, the counters
-return to zero and the configuration registers keep their values. The block
-then accepts the next beat as the first beat of a frame, so a reset in
-mid-frame costs that frame, which ends early and is dropped.
+Each reset pin passes a two-stage ``reset_sync``: two flops of its domain's
+clock, without an asynchronous clear, so the reset is synchronized both when
+it asserts and when it releases. The domain is in reset from the second
+rising edge at which the pin is seen low (the flops' output then falls) to
+the second rising edge at which it is seen high. Every other register takes
+the synchronized reset synchronously, and the synchronized reset also forces
+the domain's port handshakes low. A signal that leaves the block or crosses
+to the other domain therefore changes only just after a rising edge of its
+own clock, also when a reset asserts, and every path from the synchronized
+reset is timed like any other register path. A reset must last at least
+three cycles of its clock, with the clock running. In test mode the
+synchronizer output is bypassed from the pin.
+
+A reset of the core alone empties the decoder. Every frame that the block
+holds is lost, up to four: the one loading, the two decoding and the one
+that waits or is being sent, whose output then stops without ``dec_last``.
+No blank frame stands in for them. ``sym_ready`` and ``dec_valid`` are low
+during the reset, the counters return to zero and the configuration
+registers keep their values. The block then accepts the next beat as the
+first beat of a frame. If that beat is not the first of a sender's frame,
+the partial frame ends early and is dropped, and a blank frame stands in for
+it. A sender that deals frames to several decoders must restart its dealing
+and its collecting order after a core reset of any of them, for instance by
+resetting the port's decoders together.
 
 A reset of the AXI domain alone returns the configuration registers to their
 reset values and drops an access in progress. Decoding goes on, and a frame
