@@ -9,7 +9,6 @@ module demapper (
   input  logic        beat_first,
   input  logic        beat_drop,
   input  logic [1:0]  beat_msg_slot,
-  input  logic [1:0]  beat_sym_slot,
   input  logic [31:0] beat_data,
 
   // stored copies of both symbols, in the beat's cycle
@@ -20,7 +19,6 @@ module demapper (
   output logic        demap_first,
   output logic        demap_drop,
   output logic [1:0]  demap_msg_slot,
-  output logic [1:0]  demap_sym_slot,
   output logic [47:0] demap_llr
 );
 
@@ -30,7 +28,6 @@ module demapper (
     logic       first;
     logic       drop;
     logic [1:0] msg_slot;
-    logic [1:0] sym_slot;
   } beat_tag_t;
 
   logic [STAGES-1:0] valid;
@@ -61,7 +58,7 @@ module demapper (
       valid <= {valid[STAGES-2:0], beat_valid};
 
   always_ff @(posedge clk) begin
-    tag[0] <= '{first: beat_first, drop: beat_drop, msg_slot: beat_msg_slot, sym_slot: beat_sym_slot};
+    tag[0] <= '{first: beat_first, drop: beat_drop, msg_slot: beat_msg_slot};
     for (int stage = 1; stage < STAGES; stage++)
       tag[stage] <= tag[stage-1];
   end
@@ -70,6 +67,5 @@ module demapper (
   assign demap_first = tag[STAGES-1].first;
   assign demap_drop = tag[STAGES-1].drop;
   assign demap_msg_slot = tag[STAGES-1].msg_slot;
-  assign demap_sym_slot = tag[STAGES-1].sym_slot;
 
 endmodule

@@ -16,10 +16,8 @@ module frame_ctrl (
   input  logic [4:0]  load_column,
   input  logic        frame_loaded,
   input  logic [1:0]  frame_loaded_msg_slot,
-  input  logic [1:0]  frame_loaded_sym_slot,
   input  logic        frame_dropped,
   input  logic [1:0]  frame_dropped_msg_slot,
-  input  logic [1:0]  frame_dropped_sym_slot,
   input  logic        sym_slot_free,
   input  logic [1:0]  sym_slot_free_slot,
 
@@ -29,6 +27,7 @@ module frame_ctrl (
   output logic [4:0]  unload_column,
   output logic [1:0]  unload_sym_slot,
   output logic        unload_fail,
+  output logic        unload_blank,
 
   // output port, watched for the frame counters
   input  logic        dec_valid,
@@ -126,7 +125,12 @@ module frame_ctrl (
   logic [2:0]  order_head;
   logic [1:0]  order_msg [4];
   logic [1:0]  order_sym [4];
+  logic [3:0]  slot_loaded;
+  logic [3:0]  slot_blank;
+  logic [1:0]  start_frame;
+  logic        order_waiting;
   logic        frame_start;
+  logic        frame_skip;
   logic        start_context;
   logic [3:0]  frame_done;
   logic        frame_fail [4];
@@ -211,6 +215,7 @@ module frame_ctrl (
   logic [4:0]  unload_issued_column;
   logic [1:0]  unload_issued_sym;
   logic        unload_issued_fail;
+  logic        unload_issued_blank;
   logic [3:0]  unload_issued_iterations;
 
   // minima write-back and prefetch
@@ -272,32 +277,45 @@ module frame_ctrl (
       alloc_sym_slot <= lowest_sym;
     end
 
-  // Free a message slot after its unload or drop, a symbol slot after its recovery or drop
+  // Free a message slot after its unload and a symbol slot after its recovery. A dropped frame keeps both until
+  // its blank frame has been sent in its turn.
   always_ff @(posedge clk)
     if (!rst_n) begin
       msg_used <= 4'b0000;
       sym_used <= 3'b000;
     end else begin
       msg_used <= (msg_used | msg_taken)
-                & ~(frame_dropped ? 4'b0001 << frame_dropped_msg_slot : 4'b0000)
                 & ~(unload_finish ? 4'b0001 << head_frame : 4'b0000);
       sym_used <= (sym_used | sym_taken)
-                & ~(frame_dropped ? 3'b001 << frame_dropped_sym_slot : 3'b000)
                 & ~(sym_slot_free ? 3'b001 << sym_slot_free_slot : 3'b000);
     end
 
   // Frame order
 
-  // Queue loaded frames in arrival order
+  // Queue each frame in the order of its first accepted beat, when it takes its slots
   always_ff @(posedge clk)
-    if (frame_loaded) begin
-      order_msg[order_tail[1:0]] <= frame_loaded_msg_slot;
-      order_sym[order_tail[1:0]] <= frame_loaded_sym_slot;
+    if (alloc_take) begin
+      order_msg[order_tail[1:0]] <= alloc_msg_slot;
+      order_sym[order_tail[1:0]] <= alloc_sym_slot;
     end
 
-  // Start the oldest waiting frame in a free context, context 0 first
+  // Mark each message slot loaded or dropped, from the time that it is taken again
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      slot_loaded <= 4'b0000;
+      slot_blank <= 4'b0000;
+    end else begin
+      slot_loaded <= (slot_loaded | (frame_loaded ? 4'b0001 << frame_loaded_msg_slot : 4'b0000)) & ~msg_taken;
+      slot_blank <= (slot_blank | (frame_dropped ? 4'b0001 << frame_dropped_msg_slot : 4'b0000)) & ~msg_taken;
+    end
+
+  // Start the oldest frame once it is loaded, in a free context, context 0 first. A dropped frame in that place
+  // skips decoding and is marked done and failed at once, so that the frames behind it keep their order.
+  assign start_frame = order_msg[order_start[1:0]];
+  assign order_waiting = order_start != order_tail;
   assign start_context = context_active[0];
-  assign frame_start = (order_start != order_tail) && !(context_active[0] && context_active[1]);
+  assign frame_start = order_waiting && slot_loaded[start_frame] && !(context_active[0] && context_active[1]);
+  assign frame_skip = order_waiting && slot_blank[start_frame];
   assign context_start = frame_start ? (start_context ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk)
@@ -306,12 +324,12 @@ module frame_ctrl (
       order_start <= 3'd0;
       order_head <= 3'd0;
     end else begin
-      order_tail <= order_tail + 3'(frame_loaded);
-      order_start <= order_start + 3'(frame_start);
+      order_tail <= order_tail + 3'(alloc_take);
+      order_start <= order_start + 3'(frame_start || frame_skip);
       order_head <= order_head + 3'(unload_finish);
     end
 
-  // Record each frame's result when its flush has been issued
+  // Record each frame's result when its flush has been issued, and a dropped frame's when it is skipped
   assign finished_context = context_slot_finish[1];
   assign flush_finished = (context_slot_finish & context_flush) != 2'b00;
   assign finished_frame = context_frame[finished_context];
@@ -320,14 +338,21 @@ module frame_ctrl (
     if (!rst_n)
       frame_done <= 4'b0000;
     else
-      frame_done <= (frame_done | (flush_finished ? 4'b0001 << finished_frame : 4'b0000))
+      frame_done <= (frame_done
+                     | (flush_finished ? 4'b0001 << finished_frame : 4'b0000)
+                     | (frame_skip ? 4'b0001 << start_frame : 4'b0000))
                   & ~(unload_finish ? 4'b0001 << head_frame : 4'b0000);
 
-  always_ff @(posedge clk)
-    if (flush_finished) begin
-      frame_fail[finished_frame] <= context_fail[finished_context];
-      frame_iterations[finished_frame] <= context_iterations[finished_context];
-    end
+  for (genvar slot = 0; slot < 4; slot++) begin : gen_result
+    always_ff @(posedge clk)
+      if (frame_skip && (start_frame == 2'(slot))) begin
+        frame_fail[slot] <= 1'b1;
+        frame_iterations[slot] <= 4'd0;
+      end else if (flush_finished && (finished_frame == 2'(slot))) begin
+        frame_fail[slot] <= context_fail[finished_context];
+        frame_iterations[slot] <= context_iterations[finished_context];
+      end
+  end
 
   // Decoding contexts
 
@@ -338,7 +363,7 @@ module frame_ctrl (
       .clock_test_enable   (clock_test_enable),
       .decide              (phase),
       .start               (context_start[index]),
-      .start_frame         (order_msg[order_start[1:0]]),
+      .start_frame         (start_frame),
       .config_offset       (config_offset),
       .config_max_iter     (config_max_iter),
       .config_early_stop   (config_early_stop),
@@ -667,10 +692,12 @@ module frame_ctrl (
     unload_issued_column <= unload_next;
     unload_issued_sym <= order_sym[order_head[1:0]];
     unload_issued_fail <= frame_fail[head_frame];
+    unload_issued_blank <= slot_blank[head_frame];
     unload_issued_iterations <= frame_iterations[head_frame];
     unload_column <= unload_issued_column;
     unload_sym_slot <= unload_issued_sym;
     unload_fail <= unload_issued_fail;
+    unload_blank <= unload_issued_blank;
   end
 
   // Counters

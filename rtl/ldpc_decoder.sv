@@ -69,7 +69,6 @@ module ldpc_decoder (
   logic          demap_first;
   logic          demap_drop;
   logic [1:0]    demap_msg_slot;
-  logic [1:0]    demap_sym_slot;
   logic [47:0]   demap_llr;
   logic          load_valid;
   logic          load_ready;
@@ -79,10 +78,8 @@ module ldpc_decoder (
   logic [63:0]   load_hd;
   logic          frame_loaded;
   logic [1:0]    frame_loaded_msg_slot;
-  logic [1:0]    frame_loaded_sym_slot;
   logic          frame_dropped;
   logic [1:0]    frame_dropped_msg_slot;
-  logic [1:0]    frame_dropped_sym_slot;
 
   // back end
   logic          unload_ready;
@@ -90,6 +87,7 @@ module ldpc_decoder (
   logic [4:0]    unload_column;
   logic [1:0]    unload_sym_slot;
   logic          unload_fail;
+  logic          unload_blank;
   logic          symrd_valid;
   logic [7:0]    symrd_address;
   logic          symrd_ready;
@@ -216,14 +214,12 @@ module ldpc_decoder (
     .beat_first     (beat_first),
     .beat_drop      (beat_drop),
     .beat_msg_slot  (beat_msg_slot),
-    .beat_sym_slot  (beat_sym_slot),
     .beat_data      (beat_data),
     .symbol_copy    (symbol_copy),
     .demap_valid    (demap_valid),
     .demap_first    (demap_first),
     .demap_drop     (demap_drop),
     .demap_msg_slot (demap_msg_slot),
-    .demap_sym_slot (demap_sym_slot),
     .demap_llr      (demap_llr)
   );
 
@@ -235,7 +231,6 @@ module ldpc_decoder (
     .demap_first            (demap_first),
     .demap_drop             (demap_drop),
     .demap_msg_slot         (demap_msg_slot),
-    .demap_sym_slot         (demap_sym_slot),
     .demap_llr              (demap_llr),
     .load_valid             (load_valid),
     .load_ready             (load_ready),
@@ -246,10 +241,8 @@ module ldpc_decoder (
     .column_taken           (column_taken),
     .frame_loaded           (frame_loaded),
     .frame_loaded_msg_slot  (frame_loaded_msg_slot),
-    .frame_loaded_sym_slot  (frame_loaded_sym_slot),
     .frame_dropped          (frame_dropped),
-    .frame_dropped_msg_slot (frame_dropped_msg_slot),
-    .frame_dropped_sym_slot (frame_dropped_sym_slot)
+    .frame_dropped_msg_slot (frame_dropped_msg_slot)
   );
 
   sym_store u_sym_store (
@@ -284,10 +277,8 @@ module ldpc_decoder (
     .load_column            (load_column),
     .frame_loaded           (frame_loaded),
     .frame_loaded_msg_slot  (frame_loaded_msg_slot),
-    .frame_loaded_sym_slot  (frame_loaded_sym_slot),
     .frame_dropped          (frame_dropped),
     .frame_dropped_msg_slot (frame_dropped_msg_slot),
-    .frame_dropped_sym_slot (frame_dropped_sym_slot),
     .sym_slot_free          (sym_slot_free),
     .sym_slot_free_slot     (sym_slot_free_slot),
     .unload_ready           (unload_ready),
@@ -295,6 +286,7 @@ module ldpc_decoder (
     .unload_column          (unload_column),
     .unload_sym_slot        (unload_sym_slot),
     .unload_fail            (unload_fail),
+    .unload_blank           (unload_blank),
     .dec_valid              (dec_valid),
     .dec_ready              (dec_ready),
     .dec_last               (dec_last),
@@ -445,6 +437,7 @@ module ldpc_decoder (
     .unload_hd          (read_h),
     .unload_sym_slot    (unload_sym_slot),
     .unload_fail        (unload_fail),
+    .unload_blank       (unload_blank),
     .symrd_valid        (symrd_valid),
     .symrd_address      (symrd_address),
     .symrd_ready        (symrd_ready),

@@ -10,7 +10,6 @@ module llr_pack (
   input  logic         demap_first,
   input  logic         demap_drop,
   input  logic [1:0]   demap_msg_slot,
-  input  logic [1:0]   demap_sym_slot,
   input  logic [47:0]  demap_llr,
 
   // column write to the message memory
@@ -25,10 +24,8 @@ module llr_pack (
   // frame events
   output logic         frame_loaded,
   output logic [1:0]   frame_loaded_msg_slot,
-  output logic [1:0]   frame_loaded_sym_slot,
   output logic         frame_dropped,
-  output logic [1:0]   frame_dropped_msg_slot,
-  output logic [1:0]   frame_dropped_sym_slot
+  output logic [1:0]   frame_dropped_msg_slot
 );
 
   localparam int         ROWS = 8;
@@ -42,7 +39,6 @@ module llr_pack (
   logic              column_complete;
   logic [47:0]       assembly [ROWS-1];
   logic [6*64-1:0]   column_llr;
-  logic [1:0]        load_sym_slot;
 
   // Count the beats of the frame, from 0 at its first beat
   assign beat_position = demap_first ? 8'd0 : position;
@@ -92,7 +88,6 @@ module llr_pack (
     column_llr[48*(ROWS-1) +: 48] <= demap_llr;
     load_column <= beat_position[7:3];
     load_msg_slot <= demap_msg_slot;
-    load_sym_slot <= demap_sym_slot;
   end
 
   // Hold the request until frame_ctrl writes it
@@ -122,14 +117,10 @@ module llr_pack (
     end
 
   always_ff @(posedge clk) begin
-    if (column_taken) begin
+    if (column_taken)
       frame_loaded_msg_slot <= load_msg_slot;
-      frame_loaded_sym_slot <= load_sym_slot;
-    end
-    if (demap_valid && demap_drop) begin
+    if (demap_valid && demap_drop)
       frame_dropped_msg_slot <= demap_msg_slot;
-      frame_dropped_sym_slot <= demap_sym_slot;
-    end
   end
 
 endmodule

@@ -12,6 +12,7 @@ module recovery (
   input  logic [63:0] unload_hd,
   input  logic [1:0]  unload_sym_slot,
   input  logic        unload_fail,
+  input  logic        unload_blank,
 
   // symbol memory reads
   output logic        symrd_valid,
@@ -42,6 +43,7 @@ module recovery (
     logic [4:0]  column;
     logic [1:0]  sym_slot;
     logic        fail;
+    logic        blank;
   } column_t;
 
   // Nearest candidate of residue m for a quantized coordinate q: the upper one a = m + 8 when
@@ -126,6 +128,7 @@ module recovery (
   // stage G: one group of four symbols
   logic              group_valid;
   logic              group_parity;
+  logic              group_blank;
   logic [1:0]        group_index;
   logic [39:0]       group_symbols;
   logic [15:0]       group_hd;
@@ -133,6 +136,7 @@ module recovery (
   // stage C: candidates of each symbol, [symbol][e][coordinate]
   logic              candidate_valid;
   logic              candidate_parity;
+  logic              candidate_blank;
   logic [1:0]        candidate_index;
   logic [4:0]        candidates [4][2][2];
   logic [4:0]        candidates_next [4][2][2];
@@ -167,9 +171,9 @@ module recovery (
     assign write_here = unload_valid && (write_index == 3'(index));
 
     if (index < QUEUE - 1) begin : gen_shift
-      assign next_entry = write_here ? '{unload_hd, unload_column, unload_sym_slot, unload_fail} : entry[index+1];
+      assign next_entry = write_here ? '{unload_hd, unload_column, unload_sym_slot, unload_fail, unload_blank} : entry[index+1];
     end else begin : gen_last
-      assign next_entry = '{unload_hd, unload_column, unload_sym_slot, unload_fail};
+      assign next_entry = '{unload_hd, unload_column, unload_sym_slot, unload_fail, unload_blank};
     end
 
     clock_gate u_entry_gate (
@@ -312,6 +316,7 @@ module recovery (
 
   always_ff @(posedge clk) begin
     group_parity <= head.column[0];
+    group_blank <= head.blank;
     group_index <= group;
     group_symbols <= window[8*offset +: 40];
     group_hd <= head.hd[16*group +: 16];
@@ -337,6 +342,7 @@ module recovery (
 
   always_ff @(posedge clk) begin
     candidate_parity <= group_parity;
+    candidate_blank <= group_blank;
     candidate_index <= group_index;
     candidates <= candidates_next;
   end
@@ -368,8 +374,9 @@ module recovery (
         .gated_clk   (clk_uncoded)
       );
 
+      // A blank frame sends zeros in place of the bits that its stale symbols give
       always_ff @(posedge clk_uncoded)
-        bits <= group_uncoded;
+        bits <= candidate_blank ? 12'd0 : group_uncoded;
 
       assign uncoded[parity][12*slice +: 12] = bits;
     end
@@ -400,9 +407,10 @@ module recovery (
 
   // Send each column's information bits, then its uncoded bits. The head column is the one due while
   // information bits are due, because a column with information bits leaves the queue only after sending them.
+  // The columns of a blank frame send zeros in place of the stale words read for them.
   assign emit_parity = emit_column[0];
   assign piece_valid = phase_uncoded ? uncoded_full[emit_parity] : (emit_column != LAST_COLUMN) && head_valid && !info_done;
-  assign piece_data = phase_uncoded ? {16'd0, uncoded[emit_parity]} : head.hd;
+  assign piece_data = phase_uncoded ? {16'd0, uncoded[emit_parity]} : head.blank ? 64'd0 : head.hd;
   assign piece_length = phase_uncoded ? 7'd48 : information_bits(head.column);
   assign piece_last = phase_uncoded && (emit_column == LAST_COLUMN);
   assign piece_fail = frame_fail;

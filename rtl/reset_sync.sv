@@ -10,28 +10,32 @@ module reset_sync (
   logic sync_first;
   logic sync_q;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n)
-    if (!rst_in_n) begin
-      sync_first <= 1'b0;
-      sync_q <= 1'b0;
-    end else begin
-      sync_first <= 1'b1;
-      sync_q <= sync_first;
-    end
+  // Synchronize the pin when it asserts and when it releases, so that the output changes only at edges of clk
+  always_ff @(posedge clk) begin
+    sync_first <= rst_in_n;
+    sync_q <= sync_first;
+  end
 
-  logic bypass;
+  logic sync_n;
+  logic test_reset;
+  logic functional_reset;
 
-  // Bypass the synchronizer in test mode through a kit cell. Synthesis keeps
-  // the instance, so case analysis on test_mode cuts every path from the pin
-  // in functional mode, which a mux merged into later gates did not.
+  assign sync_n = !sync_q;
+
+  // Select the pin in test mode and the second stage otherwise, through kit cells. Synthesis keeps the
+  // instances, so case analysis on test_mode cuts every path from the pin to the output in functional mode.
   AND2x2_ASAP7_75t_R u_bypass (
     .A (test_mode),
     .B (rst_in_n),
-    .Y (bypass)
+    .Y (test_reset)
   );
 
-  // Take the pin in test mode, where the stages hold its value anyway
-  assign rst_out_n = sync_q | bypass;
+  NOR2xp33_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .B (sync_n),
+    .Y (functional_reset)
+  );
+
+  assign rst_out_n = functional_reset | test_reset;
 
 endmodule
