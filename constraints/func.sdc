@@ -12,6 +12,16 @@ create_clock -name s_axi_aclk -period 1818 -waveform {0 909} [get_ports s_axi_ac
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Skew between the clock pins
+# The interface allows the rising edges of s_axi_aclk to reach its pin up to 30 ps before or after those of clk.
+# Both clocks are created with ideal coincident edges, so add that skew to the uncertainty of every path between
+# them, in both directions, for setup and for hold.
+set pin_skew 30
+foreach {launch capture} {clk s_axi_aclk s_axi_aclk clk} {
+    set_clock_uncertainty -setup [expr {27 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # Test controls
 # Functional operation holds scan_en low, so every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
@@ -71,12 +81,14 @@ set_output_delay {*}$core -max 455 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# rst_n changes at any time and here reaches only its own two-stage synchronizer. Bound that path to one clk
-# period, so that both stages see the edge within a cycle.
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n] -to [all_registers -async_pins]
-# Drop its hold check, which an input without a timing relation to the clock cannot meet.
-set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
-# s_axi_aresetn reaches only the synchronizer of the s_axi_aclk domain. Bound it to one s_axi_aclk period.
-set_max_delay -ignore_clock_latency 1818 -from [get_ports s_axi_aresetn] -to [all_registers -async_pins]
-# Drop its hold check as for rst_n.
-set_false_path -hold -from [get_ports s_axi_aresetn] -to [all_registers -async_pins]
+# rst_n changes at any time and reaches only the first stage of its own two-stage synchronizer, whose flops have
+# no asynchronous clear. Bound that path to one clk period, so that the pin's edge reaches the stage within a
+# cycle, and drop its hold check, which an input without a timing relation to the clock cannot meet.
+set core_reset_stage [get_cells u_core_reset_sync.sync_first*]
+set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n] -to $core_reset_stage
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
+# s_axi_aresetn reaches only the first stage of the s_axi_aclk domain's synchronizer. Bound it to one
+# s_axi_aclk period, and drop its hold check as for rst_n.
+set axi_reset_stage [get_cells u_axi_reset_sync.sync_first*]
+set_max_delay -ignore_clock_latency 1818 -from [get_ports s_axi_aresetn] -to $axi_reset_stage
+set_false_path -hold -from [get_ports s_axi_aresetn] -to $axi_reset_stage

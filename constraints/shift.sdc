@@ -9,6 +9,15 @@ create_clock -name s_axi_aclk -period 10000 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Skew between the clock pins
+# The two pins may be up to 30 ps apart in shift too, so add that skew to the uncertainty of every path between
+# the clocks, in both directions. The lockup latches between the clock trees give the shift paths half a cycle.
+set pin_skew 30
+foreach {launch capture} {clk s_axi_aclk s_axi_aclk clk} {
+    set_clock_uncertainty -setup [expr {27 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # Test controls
 # Shift holds scan_en high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

@@ -10,8 +10,14 @@ foreach inst [$block getInsts] {
         continue
     }
 
-    # Skip every flop without a scan twin
-    # These are the reset synchronizers' flops, whose asynchronous reset no scan flop has.
+    # Keep the reset synchronizers' flops out of the chains. Test mode bypasses them from the pins, and a chain
+    # through a synchronizer's first stage would give it a second load.
+    if {[string match "*reset_sync.sync_*" [$inst getName]]} {
+        lappend kept "[$inst getName] ([$master getName])"
+        continue
+    }
+
+    # Skip every other flop without a scan twin
     if {![regexp {^DFF([HL])QN(x\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge drive flavour]} {
         if {![string match "SDF*" [$master getName]] && ![string match "ICG*" [$master getName]]} {
             lappend kept "[$inst getName] ([$master getName])"
