@@ -47,9 +47,9 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=last",
+      "+test=order",
       "+test=slots",
       "+test=directed1",
-      "+test=offsets",
       "+test=noisy +seed=2"
     ]
   },

@@ -117,6 +117,15 @@ The block column order (RS position of block columns 0 to 31) is::
 
     0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 18 20 21 19 22 23 25 26 24 17 27 28 30 29 31
 
+The model tests hold the derived ``k[j]`` to the specification's table. The
+word with ones in all of block columns 30 and 31 is a codeword, and under
+this layout two of its information bits are set, so it is told apart from
+the all-zero word. A layout with the first 1,723 positions as information
+reads it as all zero, and the acceptance check fails on that layout with
+parity columns of rank 252. A round trip sends random messages through the
+encoder, noiseless symbols and the block model, and reads the same 1,723
+information bits and 1,536 uncoded bits back from the output stream.
+
 Acceptance checks
 ~~~~~~~~~~~~~~~~~
 

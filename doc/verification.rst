@@ -16,8 +16,9 @@ The bench drives ``clk`` at ``+period_ns`` (0.909 ns unless you give another
 value) and ``s_axi_aclk`` at twice that period, with its rising edges on
 every second rising edge of ``clk``. Inputs change at the falling edge of
 ``clk``, and outputs are judged a quarter period later, so no check races a
-clock edge in RTL or in a netlist. Both resets are held low for six AXI
-cycles at the start of every run.
+clock edge in RTL or in a netlist. The reset pins change at the falling edge
+of ``clk`` too, never at a rising edge of either clock. Both resets are held
+low for six AXI cycles at the start of every run.
 
 Frames come from the vector sets in ``tests/cases``, which the reference
 model writes (see the reference model's documentation, section Test
@@ -31,17 +32,29 @@ Every run applies these checks all the time:
 ================== ==========================================================================
 check              rule
 ================== ==========================================================================
-output data        every beat taken equals the model's word, ``dec_last`` is high on the 51st beat only, ``dec_fail`` with ``dec_last`` equals the model's
+output data        every beat taken equals the model's word, ``dec_last`` is high on the 51st beat only, ``dec_fail`` with ``dec_last`` equals the model's; a blank frame has zero data and ``dec_fail`` set
 information bits   a frame sent with ``dec_fail`` clear carries the 1,723 information bits of the transmitted word
-order              the bench applies the framing rules (early and late ``sym_last``) to the beats it sees accepted and expects exactly the whole frames, in that order, and no beat beyond them
+order              the bench applies the framing rules (early and late ``sym_last``) to the beats it sees accepted and expects one output frame for each run of them that ends with ``sym_last``, in the order of their first beats: the whole frame, or a blank frame in place of a dropped one, and no beat beyond them
 hold               while ``dec_valid`` is high and ``dec_ready`` low, ``dec_data``, ``dec_last`` and ``dec_fail`` hold
-core reset         ``sym_ready`` and ``dec_valid`` are low from the assertion of ``rst_n`` until two ``clk`` edges after its release, and a beat offered in the next cycle is taken
-AXI reset          the five AXI handshakes are low from the assertion of ``s_axi_aresetn`` until two ``s_axi_aclk`` edges after its release, and a request offered in the next cycle is accepted
+core reset         while the core is in reset by the synchronizer model (below), ``sym_ready`` and ``dec_valid`` are low, and a beat offered in the first cycle after the reset is taken
+AXI reset          while the AXI domain is in reset by the synchronizer model, the five AXI handshakes are low, and a request offered in the first cycle after the reset is accepted
+output timing      every output changes only within a quarter period after a rising edge of its own clock, also when a reset asserts (``clk`` for the core outputs, ``s_axi_aclk`` for the AXI outputs; ``scan_out`` has no clock and is left to the scan shift simulation)
 AXI transfers      every response is OKAY, follows one cycle after its request takes effect, and holds while its ready is low; no response comes without a request, and no address or data is accepted while the previous response or read data waits
-counters           at the end of the run the four counters, read over AXI, equal the frames that the bench saw offered, failed and dropped and the iterations that the model gives for them
+counters           at the end of the run the four counters, read over AXI, equal the frames that the bench saw offered, failed and dropped and the iterations that the model gives for them (none for a blank frame)
 unknown values     from the fourth AXI cycle of the first reset on, no control output is unknown (this acts only in the four-state simulator)
 watchdog           a run fails when its cycle budget is spent, or when nothing moves for 12,000 cycles while frames are pending
 ================== ==========================================================================
+
+The bench follows each reset pin through a model of its two-stage
+synchronizer. A domain enters its reset just after the second rising edge of
+its clock at which the pin is seen low, and it leaves the reset just after
+the second edge at which the pin is seen high. Transfers at the edges before
+the entry count as completed, so a beat taken there is tracked and an output
+beat taken there is checked. At the entry of a core reset the bench drops
+every frame it expects, with no blank frame for them, and a frame whose
+output had begun ends without ``dec_last``. Nothing is judged before the
+first reset has acted, because the synchronizer flops start at random
+values in gate-level runs.
 
 A run ends with ``BENCH PASS`` as its last line only when every check
 passed. Otherwise it prints ``BENCH FAIL`` with the first error and raises
@@ -64,12 +77,12 @@ run                sets               what it covers
 ``backpressure``   noisy              ``dec_ready`` low for 100 to 600 cycles at a time between random stretches, with the input always offered
 ``gaps``           clean              ``sym_valid`` in bursts of 1 to 64 beats, gaps of 1 to 20 cycles and idle stretches of 100 to 300 cycles
 ``axi``            offsets, offset0   the AXI transfers below, then a CONFIG change between two sets
-``reset_core``     workload, clean    a core reset in mid-frame at both ports, then resets while two frames decode, while each is flushed and while each is unloaded
-``reset_axi``      workload, noisy    an AXI reset in mid-traffic
-``last``           clean              early and late ``sym_last``
+``reset_core``     workload, clean    a core reset in mid-frame at both ports with counter reads on both sides of its entry, resets while two frames decode, while each is flushed and while each is unloaded, and a reset with four frames held
+``reset_axi``      workload, noisy    an AXI reset in mid-traffic, with read data taken at the last edge before it acts
+``last``           clean, noisy       early and late ``sym_last``, with blank frames between whole frames, in a row, behind a frame of six iterations and behind a held output
+``order``          noisy, clean       frames of 4 to 6 iterations alternating with frames of 1 or 2, back to back with early stop, so that later frames end their decoding first
 ``slots``          clean              12 frames with the output held until every slot is full, so every message and symbol slot is reused
 ``directed1``      directed1, lanes   the flush case of the design review, then 16 frames that fail only on the parity of one check lane each, with the output paused before beat 21 and before the last beat
-``offsets``        offsets, offset0   every frame of both sets, each set with its own CONFIG, written while the block is idle
 ================== ================== ===================================================================================
 
 The ``axi`` run reads every register at its reset value and reads seven
@@ -91,26 +104,31 @@ It then decodes the offsets set, writes the CONFIG of offset0 200 cycles
 after the last offsets frame could start decoding (in the run, before the
 last two offsets frames have left), and decodes the offset0 frames. Both
 sets must match their own model results, which shows that a frame takes
-CONFIG when it starts and keeps it.
+CONFIG when it starts and keeps it. Every frame of both sets is decoded
+here, so no other run is needed for them.
 
 The ``reset_core`` run uses the workload set, whose CONFIG differs from the
 reset value. It pauses the input after beat 127 of frame 3 and holds the
-output at beat 20 of a frame, then asserts ``rst_n`` just before an AXI edge
-with a read of FRAMES_OUT arriving, so that the read is accepted at the
-first core edge of the reset and must return zero. The four counters read
-zero during the reset and after it, and CONFIG keeps its value. Beat 128 is
-offered throughout the reset and must be taken in the first cycle after it
-ends. The rest of frame 3 then ends early and is dropped, and frames 4 to 7
-must come out correctly, with FRAMES_DROPPED at 1.
+output at beat 20 of a frame. It then drives ``rst_n`` low at the falling
+edge after an AXI edge, so that the core enters its reset just after the
+next AXI edge, and it offers a read of FRAMES_OUT at once with a second read
+behind it. The first read is accepted at the edge of entry and must return
+the count from before the reset (2 in the run). The second falls inside the
+reset and must return zero. The four counters read zero during the reset
+and after it, and CONFIG keeps its value. Beat 128 is offered from the first
+cycle in reset and must be taken in the first cycle after it ends. The rest
+of frame 3 then ends early and is dropped, so a blank frame leaves in its
+place, followed by frames 4 to 7, with FRAMES_DROPPED at 1 and FRAMES_OUT
+at 5.
 
 The run then switches to the clean set and times a pass of two frames that
-are offered four cycles after the release of a core reset. The second frame
-starts while the first decodes, so the pass uses both decoding contexts. The
-bench notes when the first output beat of each frame is offered (1,000 and
-1,284 cycles after the release), and because every pass starts at the same
-distance from a release, the pass repeats cycle for cycle. It is then
-repeated five times, and each time it is cut by a core reset at one of these
-points, which on the RTL fall in the states shown:
+are offered four cycles after ``rst_n`` rises. The second frame starts
+while the first decodes, so the pass uses both decoding contexts. The bench
+notes when the first output beat of each frame is offered (1,000 and 1,284
+cycles after the rise), and because every pass starts at the same distance
+from a release, the pass repeats cycle for cycle. It is then repeated five
+times, and each time ``rst_n`` falls at one of these points, which on the
+RTL fall in the states shown. The core enters its reset two cycles later.
 
 ============= =============================================== ======================
 reset cycle   placed                                          state of the pass
@@ -122,24 +140,64 @@ reset cycle   placed                                          state of the pass
 1,308         24 cycles after the second frame's output began second frame unloaded
 ============= =============================================== ======================
 
-The beats not yet taken are withdrawn during the reset. The counters must
-read zero after it, and the next two clean frames must then come out
-correctly.
+The beats not yet taken are withdrawn one cycle after ``rst_n`` falls, so a
+beat taken at the first edge with the pin low is lost with its frame. In the
+last two passes ``dec_ready`` stays high, and the eight beats taken before
+the entry are checked as delivered. The counters must read zero after the
+reset, and the next two clean frames must then come out alone, with no
+blank frame for the frames lost.
+
+Last, the run offers six more clean frames and holds the output three beats
+before the end of the first of them. After 3,000 cycles the block must hold
+exactly four whole frames, the first of them partly sent. The bench then
+resets the core, the frame being sent stops without ``dec_last``, and the
+next two frames must again come out alone.
 
 The ``reset_axi`` run decodes three workload frames under their own CONFIG.
 Once the last of them has started to leave, it leaves a write address
-accepted without its data and a read response waiting, asserts
-``s_axi_aresetn`` and starts the noisy frames. After the release it offers a
-write to an unmapped offset and a read of CONFIG in the first cycle, which
-must both be accepted. CONFIG must read its reset value, which equals the
-noisy set's, so the noisy frames decode correctly only if the block took
-the reset value. A write that completed the dropped address would show in
-CONFIG.
+accepted without its data and read data waiting with ``rready`` low. It then
+drives ``s_axi_aresetn`` low, starts the noisy frames and raises ``rready``
+one AXI cycle later, so that the data is taken at the second edge with the
+pin low, the last edge before the domain enters its reset. That read must
+deliver the workload CONFIG. The write address is lost with the reset. After
+the release the bench offers a write to an unmapped offset and a read of
+CONFIG in the first cycle, which must both be accepted. CONFIG must read its
+reset value, which equals the noisy set's, so the noisy frames decode
+correctly only if the block took the reset value. A write that completed
+the lost address would show in CONFIG.
 
-The ``last`` run sends frames of the clean set with ``sym_last`` at beat
-100, with ``sym_last`` at beat 0, and with no ``sym_last`` at beat 255
-followed by 20 more beats, the last with ``sym_last``. The three are
-dropped and counted, and the five whole frames around them must decode.
+The ``last`` run sends clean frames with ``sym_last`` at beat 100, at beat 0
+and at beat 200, and one with no ``sym_last`` at beat 255 followed by 20
+more beats, the last with ``sym_last``, between whole frames and with
+``dec_ready`` low at random. It then sends a noisy frame that decodes for
+six iterations with two dropped frames right behind it, whose blank frames
+are ready long before it and must wait for it. Last, it holds the output and
+offers eight frames of one beat each. ``sym_ready`` must fall while they
+wait, because each blank frame keeps its slots (the block took four of them
+before ``sym_ready`` fell). The 14 dropped frames are counted, and each leaves as a blank frame
+in its place among the six whole frames.
+
+The ``order`` run picks, by the model's iteration counts, noisy frames that
+take 4 to 6 iterations and clean frames that take 1 or 2. Both sets have the
+same CONFIG, with early stop. It sends six of each back to back, in
+alternation, and every frame must come out in the order of its first beat,
+with the model's data. No port shows when a decoding ends, so after the
+traffic the bench estimates the decoding schedule from the iteration counts
+and the edges at which the last beat of each frame was taken:
+
+* A frame may start 16 cycles after its last beat, in order, in one of two
+  contexts.
+* Each iteration is six slots of 32 issue cycles, and the flush is one more.
+* A frame waits 6 cycles after each of its slots and 10 after the last slot
+  of an iteration, and the slot allowed first goes next, so two decoding
+  frames alternate.
+* Loads and unloads are left out.
+
+The run prints how many frames a later frame overtakes by at least two
+slots and fails when there is none. It finds four of the twelve: noisy
+frames 0, 2, 4 and 8, each overtaken by the clean frame right behind it. A
+separate build that printed when the RTL's contexts start and finish their
+frames showed the same four frames overtaken.
 
 The ``directed1`` run decodes the directed flush frame, whose ``dec_fail``
 must be clear, and then the lanes set under its own CONFIG. Each of these
@@ -181,19 +239,19 @@ are wall-clock seconds on the shared build machine, without the build.
 ================== ====== ======== =========== ============
 run                frames cycles   Verilator   four-state
 ================== ====== ======== =========== ============
-``workload``       22     31,115   1.3         1.4
-``noisy``          16     16,805   0.6         1.3
-``noisy +seed=2``  16     16,591   0.5         1.1
-``backpressure``   16     17,315   0.5         0.9
-``gaps``           8      6,063    0.2         0.8
-``axi``            12     11,285   0.4         0.7
-``reset_core``     19     24,591   0.6         0.9
-``reset_axi``      19     20,715   0.6         0.8
-``last``           5      2,961    0.1         0.5
-``slots``          12     10,375   0.3         0.8
-``directed1``      17     10,579   0.4         1.0
-``offsets``        12     9,117    0.3         0.8
-all                                  5.9         10.9
+``workload``       22     31,115   0.8         1.0
+``noisy``          16     16,805   0.3         0.6
+``noisy +seed=2``  16     16,591   0.4         0.6
+``backpressure``   16     17,315   0.3         0.6
+``gaps``           8      6,063    0.1         0.4
+``axi``            12     11,285   0.2         0.5
+``reset_core``     22     30,441   0.6         0.7
+``reset_axi``      19     20,715   0.4         0.9
+``last``           20     8,323    0.2         0.4
+``order``          12     10,289   0.2         0.5
+``slots``          12     10,375   0.2         0.4
+``directed1``      17     10,579   0.3         0.5
+all                                  4.1         7.1
 ================== ====== ======== =========== ============
 
 Every run also passes in Verilator from three random starting states and
@@ -207,15 +265,31 @@ gating, ``arready`` or ``awready`` high while a response waits, a wrong
 CONFIG reset value, a ``wstrb`` byte written by another strobe, the late
 ``sym_last`` discard removed, ``sym_ready`` low out of reset, and the
 ``dec_fail`` of the beat that waits behind a held one stuck at 0 (only
-``directed1`` sees this one).
+``directed1`` sees this one). It also failed on copies with a blank frame
+that sends the stale words of its slot (``last`` and ``reset_core``) and with
+a blank frame whose ``dec_fail`` is clear. The ``order`` run failed with
+``no frame was overtaken`` on a copy of the bench that sent clean frames in
+place of the noisy ones.
+
+The output timing check was seen to fail on the RTL built with the previous
+reset synchronizer, whose two flops were cleared as soon as the pin fell. In
+``reset_core``, ``sym_ready`` and ``dec_valid`` changed at 2,852.078 ns,
+0.454 ns after the rising edge of ``clk`` (cycle 3,137, at the falling edge
+where ``rst_n`` fell), and this was the first error of the run. The counter
+read at the edge of entry then returned 0 instead of 2. In ``reset_axi``,
+``s_axi_wready`` and ``s_axi_rvalid`` changed in the same way at cycle 4,341,
+and the read data waiting for the last edge before the reset was never
+taken. The runs without a reset in mid-traffic passed on that copy.
 
 Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and it runs the bench on each of them. The draw depends only
-on the RTL, so it stays the same while only the bench changes. A mutant that
-changes only idle memory pins is set aside by rule and replaced by another.
+on the RTL, so it stays the same while only the bench changes, and the RTL
+of blank frames and of the synchronized resets gave a new draw. A mutant
+that changes only idle memory pins is set aside by rule and replaced by
+another.
 
 ============== ======= ======= ========= ========
 draw           drawn   caught  set aside survived
@@ -224,18 +298,21 @@ all modules    30      29      1         1
 control logic  20      19      1         1
 ============== ======= ======= ========= ========
 
-Mutants 11, 96 and 30 survived an earlier version of the bench. The table
+Mutants 12, 96 and 30 survived an earlier version of the bench. The table
 gives them with the two survivors and what answers each:
 
 ====== ============================================================ =========================================================================
 mutant change                                                       answer
 ====== ============================================================ =========================================================================
-11     ``awready`` ignores a write address that waits for its data  ``axi``: an address held without its data, with a second address behind it
+12     ``awready`` ignores a write address that waits for its data  ``axi``: an address held without its data, with a second address behind it
 96     the write target stays CONFIG when the address comes first   ``axi``: address-first writes to the 63 other offsets
 30     the parity of check lane 58 stuck at 0                       ``directed1``: the lanes frame of lane 58 leaves with ``dec_fail`` clear
-5      the test enable of a clock gate stuck at 0                   survives because it shows only in scan mode, which the scan shift simulation covers
+6      the test enable of a clock gate stuck at 0                   survives because it shows only in scan mode, which the scan shift simulation covers
 95     the flush flag of decoding context 1 kept through a reset    survives because it cannot change an output (below)
 ====== ============================================================ =========================================================================
+
+The new draw holds one mutant in the reset synchronizers (5, the second
+stage of the core synchronizer stuck at 1), which ``last`` caught.
 
 Mutant 95 survives although ``reset_core`` resets while each context
 flushes and starts both contexts again after every reset. A context that
@@ -250,13 +327,14 @@ Four-state check
 
 ``ldpc_decoder_xcheck_tb`` starts with every input and register unknown,
 asserts both resets after two cycles and holds them for six AXI cycles. From
-the third edge of each clock in reset to the end of the run it checks at
-every sample that ``sym_ready``, ``dec_valid``, ``dec_last``, ``dec_fail``,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
-and ``s_axi_rvalid`` are known. After the release it writes CONFIG (two
+the sixth ``clk`` edge after the pins fall (the third ``s_axi_aclk`` edge),
+when both domains are in reset by the synchronized timing, to the end of the
+run it checks at every sample that ``sym_ready``, ``dec_valid``,
+``dec_last``, ``dec_fail``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are known. After the release it writes CONFIG (two
 iterations), sends one frame of random symbols, reads the counters, and
 drives ``dec_ready`` at random until the frame has left. It passes on the
-RTL in 0.3 s.
+RTL in 0.2 s, and it needed no change for the synchronized reset.
 
 It was seen to fail on a copy of the RTL in which the reset of the AXI
 write response flag (``bvalid`` in ``axi_regs``) was removed:
@@ -295,6 +373,13 @@ cycles after the last frame of the old setting could start decoding, and it
 assumes that the decoder starts a loaded frame within that time when a
 context is free. The exact edge at which a counter counts is bounded only
 by the reads around it, not pinned to the edge.
+
+The bench changes a reset pin only at a falling edge of ``clk``, so a pin
+that changes within the set-up window of an edge, which the block may see at
+that edge or the next, is not simulated. No port shows when a decoding ends,
+so the frames that the ``order`` run counts as overtaken come from the
+bench's estimate of the schedule, and only the output order itself is
+checked on the block.
 
 The counters do not reach their wrap at 2^32. Unaligned AXI addresses are
 not used. ``scan_en`` and ``test_mode`` are held at 0, and the scan chains

@@ -22,6 +22,10 @@ CODE = code_module.derive()
 TABLE = table.entries(CODE)
 BLOCK = frame.Block(CODE)
 
+# k[j] of the specification's Frame section, and the layout that puts all parity at the end
+SPECIFIED_LAYOUT = [64] * 8 + [62] + [61] * 11 + [57] * 5 + [50, 41, 34, 33, 33, 2, 0]
+CONTIGUOUS_LAYOUT = [64] * 26 + [59] + [0] * 5
+
 
 def layer_satisfied(decisions, layer):
     rows = CODE.matrix()[64 * layer:64 * (layer + 1)].astype(np.int32)
@@ -57,6 +61,23 @@ def compare_forms(llrs, offset, ceiling, early_stop, transition, textbook):
             problems.append(f"posterior differs at slot {slot}")
             break
     return problems
+
+
+def information_positions(layout):
+    return [64 * column + position for column in range(32) for position in range(layout[column])]
+
+
+def read_stream(stream, layout):
+    """Information and uncoded bits of an output stream, read by a layout k[j]"""
+    information = []
+    uncoded = []
+    position = 0
+    for column in range(32):
+        information.extend(stream[position:position + layout[column]])
+        position += layout[column]
+        uncoded.extend(stream[position:position + 48])
+        position += 48
+    return information, uncoded
 
 
 def noisy_llrs(seed, sigma, count):
@@ -98,10 +119,6 @@ class Code(unittest.TestCase):
         with self.assertRaisesRegex(code_module.AcceptanceError, "rank 316"):
             code_module.acceptance(matrix, CODE.parity_columns())
 
-    def test_contiguous_parity_fails(self):
-        with self.assertRaisesRegex(code_module.AcceptanceError, "parity columns of rank"):
-            code_module.acceptance(CODE.matrix(), range(1723, 2048))
-
     def test_encoder(self):
         encoder = code_module.Encoder(CODE)
         rng = np.random.default_rng(3)
@@ -110,6 +127,66 @@ class Code(unittest.TestCase):
             codeword = encoder.encode(information)
             self.assertEqual(code_module.syndrome_weight(CODE, codeword), 0)
             self.assertTrue(np.array_equal(codeword[CODE.information_columns()], information))
+
+
+class Layout(unittest.TestCase):
+    """The information layout k[j] of the specification"""
+
+    def test_specified_layout(self):
+        self.assertEqual(sum(SPECIFIED_LAYOUT), 1723)
+        self.assertEqual(list(CODE.information), SPECIFIED_LAYOUT)
+
+    def test_last_two_block_columns_are_a_codeword(self):
+        word = np.zeros(2048, dtype=np.uint8)
+        word[64 * 30:64 * 32] = 1
+        self.assertEqual(code_module.syndrome_weight(CODE, word), 0)
+
+        # the specified layout tells it from the all-zero word, the contiguous one does not
+        self.assertEqual(int(np.count_nonzero(word[information_positions(SPECIFIED_LAYOUT)])), 2)
+        self.assertEqual(int(np.count_nonzero(word[information_positions(CONTIGUOUS_LAYOUT)])), 0)
+
+    def test_contiguous_layout_fails(self):
+        self.assertEqual(sum(CONTIGUOUS_LAYOUT), 1723)
+        contiguous = code_module.Code(CODE.multiplier, CODE.leaders, CODE.order, CONTIGUOUS_LAYOUT)
+        self.assertEqual(contiguous.parity_columns(), list(range(1723, 2048)))
+        with self.assertRaisesRegex(code_module.AcceptanceError, r"325 parity columns of rank 252, expected 325"):
+            code_module.acceptance(CODE.matrix(), contiguous.parity_columns())
+        figures = code_module.acceptance(CODE.matrix(), CODE.parity_columns())
+        self.assertEqual(figures["parity rank"], 325)
+
+
+class RoundTrip(unittest.TestCase):
+    """Random message, encoder, noiseless symbols, block model and output stream"""
+
+    def test_noiseless_frames(self):
+        encoder = code_module.Encoder(CODE)
+        rng = np.random.default_rng(17)
+        for trial in range(3):
+            message = [int(bit) for bit in rng.integers(0, 2, 1723)]
+            uncoded = [int(bit) for bit in rng.integers(0, 2, 1536)]
+            codeword = encoder.encode(message)
+
+            # map every symbol to its ideal point
+            points = []
+            for symbol in range(512):
+                coded = tuple(int(bit) for bit in codeword[4 * symbol:4 * symbol + 4])
+                ax, ay = dsq128.map_point(coded, tuple(uncoded[3 * symbol:3 * symbol + 3]))
+                points.append((dsq128.level(ax), dsq128.level(ay)))
+
+            # decode and read the stream back by the specified layout
+            result = BLOCK.run(frame.beats_from_points(points))
+            self.assertFalse(result.dec_fail)
+            self.assertEqual(result.iterations, 1)
+            self.assertEqual(len(result.words), 51)
+            self.assertEqual(result.words[50] >> 59, 0)
+            stream = frame.unpack_words(result.words, 51 * 64)
+            information, recovered = read_stream(stream[:3259], SPECIFIED_LAYOUT)
+            self.assertEqual(sum(a != b for a, b in zip(information, message)), 0, f"information bits, trial {trial}")
+            self.assertEqual(sum(a != b for a, b in zip(recovered, uncoded)), 0, f"uncoded bits, trial {trial}")
+            self.assertEqual((len(information), len(recovered)), (1723, 1536))
+
+            # the contiguous layout reads other bits from the same stream
+            self.assertNotEqual(read_stream(stream[:3259], CONTIGUOUS_LAYOUT)[0], message)
 
 
 class Table(unittest.TestCase):
