@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed once before design work, from the requirements and the
-plan alone, by working concrete cases through it. Each fault below was shown
-with a failing case and led to a change of the plan. The last column names
-the test or run that covers it, and the verification document gives each
-run's result.
+The plan was reviewed twice, from the requirements and the plan alone, by
+working concrete cases through it: once before design work (findings 1 to
+8) and once after the first full layout pass (findings 9 to 13). Each fault
+below was shown with a failing case and led to a change of the plan or the
+specification. The last column names the test, run or check that covers it,
+and the verification document gives each run's result.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +63,11 @@ run's result.
        ``bvalid`` and ``sym_ready`` stayed live for up to three edges with the
        reset pin low, and a domain whose clock stops in reset was never reset.
      - medium
-     - Synchronizers assert at once and release after two edges. The
-       synchronized reset forces the port handshakes low at once. A reset
-       lasts at least three cycles of its clock with the clock running.
+     - A reset lasts at least three cycles of its clock with the clock
+       running, and the synchronized reset forces the port handshakes low.
+       The first fix, synchronizers that assert at once, was replaced after
+       finding 10: the handshakes now fall two edges after the pin, as the
+       interface description states.
      - The bench runs ``reset_core`` and ``reset_axi``, which check the
        handshakes during the reset and an access in the first cycle after it.
    * - 6
@@ -90,3 +93,68 @@ run's result.
      - 64 lanes. A 32-lane schedule is planned only if the first cell count
        is more than 1.5 times the estimate.
      - The cell count of the first synthesis, in the runs record.
+   * - 9
+     - The plan did not place the 1,723 information bits in the codeword. Any
+       two whole block columns of H sum to a codeword (each check has one bit
+       in each block), so a word of ones in block columns 30 and 31 is a
+       codeword whose first 1,723 bits are zero. Sending the first (or last)
+       1,723 codeword bits would map two messages to one output.
+     - high
+     - The specification gives each block column's information count
+       ``k[j]``, chosen so that the 325 remaining columns of H are linearly
+       independent, and the output order of information and uncoded bits.
+       This was in place before the review.
+     - The model's acceptance checks (parity columns of rank 325, which fail
+       on the first 1,723 positions as information), its test of the
+       two-column codeword, the round trip from message to message, and the
+       bench's check of the transmitted information bits in every frame sent
+       with ``dec_fail`` clear.
+   * - 10
+     - Reset assertion reached running logic asynchronously. With ``rst_n``
+       falling just before a ``clk`` edge, ``dec_valid`` fell inside the
+       downstream block's setup window, and inside the block a CONFIG
+       register could take some bits of its reset value and not others at
+       the edge where the core sampled it. Neither the timing analysis nor a
+       zero-delay simulation shows it.
+     - high
+     - Both reset pins pass two plain flops of their clock, so assertion and
+       release are synchronized. The handshake gating and every register's
+       reset come from the second flop and are timed like any register path.
+     - The bench check that no output changes away from a rising edge of its
+       clock, seen to fail with the old synchronizer. Sign-off timing of
+       every path from the synchronizer outputs.
+   * - 11
+     - Early stopping let a later frame leave before an earlier one. Two
+       frames decoding side by side, the older one noisy and the newer one
+       clean, would end in the wrong order, and nothing in the output tells
+       frames apart. The planned workload decodes frames one at a time with
+       early stop off, so it never sees this.
+     - high
+     - Frames leave in the order in which their first beats were accepted. A
+       frame that ends first keeps its slots until the older frame has been
+       sent. The RTL queued frames in order before the review.
+     - The bench run ``order``: noisy and clean frames back to back with
+       early stop on, in which later frames finish decoding first.
+   * - 12
+     - The skew between the two clock pins had no budget. Both clocks are
+       created with ideal coincident edges and hold was closed with 8 ps of
+       uncertainty, so a chip that delivers ``s_axi_aclk`` 40 ps after
+       ``clk`` breaks hold on the paths from the core to the AXI registers,
+       which the block's Liberty view does not show.
+     - medium
+     - The interface allows 30 ps of skew at the pins in either direction.
+       The constraints add it to the setup and hold uncertainty of every path
+       between the clocks in both directions, and the integration notes
+       require the chip to keep it.
+     - Sign-off timing in both modes with the added uncertainty.
+   * - 13
+     - A dropped frame left no output, so a port that deals frames to four
+       decoders and collects them in turn was one frame off from then on. A
+       core reset lost up to four frames, not the one that the plan promised.
+     - medium
+     - A dropped frame keeps its place and leaves as a blank frame: 51 zero
+       beats with ``dec_fail``. The specification states that a core reset
+       loses every frame held and that the port must restart its dealing and
+       collecting order.
+     - The bench runs ``last`` (blank frames in order, and the counters) and
+       ``reset_core`` (no frame from before a reset comes out).
