@@ -51,6 +51,10 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.46)
     parser.add_argument("--aspect", type=float, default=1.6, help="core width over height")
     parser.add_argument("--margin", type=float, default=2.16, help="die edge to core in um")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this die outline in um and check the utilization that it gives")
+    parser.add_argument("--max-utilization", type=float, default=0.48,
+                        help="highest utilization that a kept outline may give at the floorplan")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -77,11 +81,19 @@ def main():
             cell_area += width * height
             cells += 1
 
-    # Size the core on whole rows and sites
-    core_area = (cell_area + macro_area) / args.utilization
-    core_height = snap(math.sqrt(core_area / args.aspect), ROW_HEIGHT)
-    core_width = snap(core_area / core_height, SITE_WIDTH)
+    # Size the core on whole rows and sites, or keep the outline given
     margin = args.margin
+    if args.outline:
+        core_width = round(args.outline[0] - 2 * margin, 3)
+        core_height = round(args.outline[1] - 2 * margin, 3)
+        if snap(core_width, SITE_WIDTH) != core_width or snap(core_height, ROW_HEIGHT) != core_height:
+            print(f"die_size: FAIL: outline {args.outline[0]} x {args.outline[1]} um leaves a core off the "
+                  f"site and row grid", file=sys.stderr)
+            return 1
+    else:
+        core_area = (cell_area + macro_area) / args.utilization
+        core_height = snap(math.sqrt(core_area / args.aspect), ROW_HEIGHT)
+        core_width = snap(core_area / core_height, SITE_WIDTH)
     for step in (ROW_HEIGHT, SITE_WIDTH):
         if abs(margin / step - round(margin / step)) > 1e-6:
             print(f"die_size: FAIL: margin {margin} um is no multiple of {step} um", file=sys.stderr)
@@ -89,6 +101,10 @@ def main():
     die_width = round(core_width + 2 * margin, 3)
     die_height = round(core_height + 2 * margin, 3)
     utilization = (cell_area + macro_area) / (core_width * core_height)
+    if args.outline and utilization > args.max_utilization:
+        print(f"die_size: FAIL: the kept outline gives {100 * utilization:.1f}% utilization, more than "
+              f"{100 * args.max_utilization:.1f}%", file=sys.stderr)
+        return 1
 
     print(f"die_size: {cells} cells ({flops} flops at scan size) {cell_area:.1f} um2, "
           f"{macros} macros {macro_area:.1f} um2")

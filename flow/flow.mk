@@ -39,8 +39,12 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yos
 	$(ORFS) do-1_synth
 
 # Size the die from the netlist
+# The outline was fixed at RTL freeze and given to chip integration, so it is kept, and die_size.py checks that
+# the netlist fits it. Clear DIE_OUTLINE to size a die from the netlist at 46% utilization.
+DIE_OUTLINE ?= 242.838 153.900
 $(FLOW_WORK)/floorplan.mk: $(FLOW_RESULTS)/1_synth.v flow/die_size.py
-	python3 flow/die_size.py $< $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) --output $@
+	python3 flow/die_size.py $< $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) $(if $(strip $(DIE_OUTLINE)),--outline $(DIE_OUTLINE)) \
+	    --output $@
 
 # Floorplan
 # Each stage runs whole once one of its inputs changes, and starts from the database of the stage before.
