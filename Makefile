@@ -31,6 +31,12 @@ LIMITS = signoff/ldpc_decoder.limits.toml
 .PHONY: ir-final test model-test mutants coverage placement place-checks equiv equiv-synth equiv-place equiv-fault early \
     scan-shift check-faults layout-faults shift-faults signoff scan-shift-final final-checks bench-figures views
 
+# Give sign-off the memories' timing views without the kit's placeholder power
+MACRO_VIEWS = $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram_256x64,build/macro_views/$(macro).lib)
+platform: $(MACRO_VIEWS)
+$(MACRO_VIEWS) &: scripts/macro_power_views.py
+	python3 scripts/macro_power_views.py --out build/macro_views
+
 # Run what CI runs
 # The steps run one after another. A step that needs an earlier one is skipped when that one failed.
 CI_STEPS = model-test bench placement place equiv-place early check-floorplan scan-shift check-faults mutants coverage
@@ -149,7 +155,7 @@ signoff:
 	    --record build/signoff_steps.tsv && exit $$status
 
 # Estimate the static drop with the specification's memory power
-# Sign-off adds that power to the memories' placeholder Liberty power, so this estimate stands in for its ir item.
+# It cross-checks sign-off's ir item with the router's own grid analysis.
 ir-final:
 	$(MAKE) --no-print-directory ir-estimate IR_STAGE=$(FINAL_STAGE) IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv
 

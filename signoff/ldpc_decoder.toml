@@ -38,16 +38,21 @@ rcx = "build/platform/asap7_m7/rcx_patterns.rules"
 name = "FF"
 rcx = "build/platform/asap7_m7/rcx_patterns.rules"
 
+# The memories' timing views are the kit's with its placeholder power removed (1.345 pJ a clock edge for every
+# size), so that their power is the specification's figure in power.macro_mw alone.
 [[macro]]
 name = "fakeram7_64x256"
+lib = "build/macro_views/fakeram7_64x256.lib"
 model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/macro_views/fakeregfile_128x64.lib"
 model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/macro_views/fakeram_256x64.lib"
 model = ["sim/fakeram_256x64.sv"]
 
 [[mode]]
