@@ -286,8 +286,7 @@ are all zero, with ``dec_fail`` set on the last. So every run of input beats
 that ends with ``sym_last`` gives exactly one output frame, and a receiver
 that deals frames to several decoders and collects them in turn stays
 aligned. A blank frame counts in FRAMES_OUT and FRAMES_FAILED when it is
-offered and adds no iterations. The reference model gives the same blank
-frame for a dropped frame.
+offered and adds no iterations.
 
 Memories
 --------
