@@ -344,8 +344,9 @@ def check_chains(design, report, record):
     report.check(len(complete) == CHAIN_COUNT, f"{len(complete)} complete scan chains (expected {CHAIN_COUNT})")
     missing = scan_flops - on_chain
     report.check(not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on a chain")
+    # The reset synchronizers' flops stay plain, since test mode bypasses them
     plain = [name for name, component in components.items()
-             if re.match(r"^DFF[HL]QN", component["master"])]
+             if re.match(r"^DFF[HL]QN", component["master"]) and "reset_sync.sync_" not in name]
     report.check(not plain, f"{len(plain)} flops without scan left")
 
     # Compare with the stitching record
