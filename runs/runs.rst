@@ -24,6 +24,8 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 013_  final, grid on the bump lattice              +37.3     0         +10.6      0         0         17,737 (50%)      RTL of f2864e8
 014_  make signoff: rebuild, ECO, whole sign-off   +37.3     0         +10.6      0         0         17,737 (50%)      commit c733c6a
 015_  make signoff in a clean clone                +37.3     0         +10.6      0         0         17,737 (50%)      commit c2184f1
+016_  final, blank frames and synchronized resets  +61.0     0         +10.8      0         0         17,434 (49%)      RTL of 7e2fbe8
+017_  make signoff: ECO and whole sign-off, PASS   +61.0     0         +10.8      0         0         17,434 (49%)      commit 195787b
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -38,6 +40,8 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _013: 013-grid-bump-lattice.rst
 .. _014: 014-make-signoff.rst
 .. _015: 015-clean-signoff.rst
+.. _016: 016-blank-frames-resets.rst
+.. _017: 017-make-signoff.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -45,10 +49,14 @@ die of 242.838 x 153.900 um. Their figures in the table are those of
 ``signoff run --only slack,electrical,parasitics`` on the routed design, and the ECO rows time that design on
 the parasitics of the same run.
 
-Run 013 is the current layout. It is run 011 with the power grid rebuilt on the package's bump lattice, from
+Run 013 was the layout of the RTL of f2864e8. It is run 011 with the power grid rebuilt on the package's bump lattice, from
 the same netlist and die, and its figures in the table are those of
 ``signoff run --only logic,timing,layout,decks`` on the routed design.
 Run 011's placement missed setup by 32.0 ps (TNS -114.9 ps) on ideal clocks, which the repair behind
 the tree recovered. It has 61,848 instances after global routing, of which 6,445 hold buffers came in at the
 clock tree and 1,806 at global routing, and 7.1% of its logic cells are SLVT. Global routing left 43 gcell
 edges over their adjusted capacity, all with free tracks.
+
+Run 016 is the current layout. It was synthesized from the RTL of commit 7e2fbe8 (blank frames for dropped
+frames, reset pins synchronized in both directions) with the 30 ps clock pin skew in the constraints, in the
+die outline of the runs before it, and its figures in the table are those of the whole sign-off of run 017.
