@@ -13,7 +13,9 @@ Outline and pins
 
 The die is 242.838 x 153.900 um (37,373 um2), with a core of 238.518 x
 149.580 um inset by 2.16 um on every side. The core is 1.6:1 and was sized
-for 46% utilization at the floorplan from the synthesized netlist.
+for 46% utilization at the floorplan from the first netlists. The outline
+stays fixed since, and the current netlist fills 45.9% of the core at the
+floorplan.
 
 =============== ====== ======= ===========================================================
 interface       edge   layer   ports
@@ -85,8 +87,8 @@ of the lattice point for VDD and east and north of it for VSS.
 
 The static drop limit of 3% per rail is the block's own share of the chip's
 budget, and the chip's drop from the bumps to the block adds to it. With the
-specification's memory power the block's own drop is 1.86% on VDD and 2.26%
-on VSS (run 013).
+specification's memory power the block's own drop is 1.77% on VDD and 2.01%
+on VSS at sign-off (run 017).
 
 Test
 ----
