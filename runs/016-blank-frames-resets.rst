@@ -1,5 +1,5 @@
 016: Blank frames, synchronized resets and the pin skew
-======================================================
+=======================================================
 
 The RTL of commit 7e2fbe8 sends a blank frame in place of each dropped frame and synchronizes both reset pins
 when they assert as well as when they release. The constraints of commit 596d21e add 30 ps of skew between the
