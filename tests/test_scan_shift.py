@@ -99,6 +99,17 @@ class ScanShift(unittest.TestCase):
                 self.assertEqual(result.returncode, 1, result.stdout[-3000:])
                 for words in fault["says"]:
                     self.assertIn(words, result.stdout)
+                if fault.get("shortened_by_one"):
+                    self.check_shortened(fault["chain"], result.stdout)
+
+    def check_shortened(self, chain, output):
+        # A skipped scan flop shortens its chain by one and, with its inverting output, flips the chain's polarity
+        match = re.search(rf"FAIL chain {chain}: .*expected (\d+) flops (true|inverted), "
+                          rf"saw the pattern after (\d+) cycles, (true|inverted)", output)
+        self.assertIsNotNone(match, f"chain {chain} reports no shortened pattern")
+        expected, polarity, seen, seen_polarity = match.groups()
+        self.assertEqual(int(seen), int(expected) - 1)
+        self.assertNotEqual(polarity, seen_polarity)
 
 
 if __name__ == "__main__":
