@@ -1,11 +1,12 @@
 # Clock tree report at one corner
 
 # Load the corner and the database
+# The kit has a second, later SIMPLE library at FF, so only the earliest of each group is read, as in sign-off.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(FLOW_CORNER)
 foreach flavour {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
     }
 }
 foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {

@@ -4,9 +4,11 @@
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS)
+# The kit has a second, later SIMPLE library at FF. Read only the earliest of each group, which the flow and
+# sign-off read, since a second library of the same cells would give its delays to the view.
 foreach flavour {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
     }
 }
 foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {
