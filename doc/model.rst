@@ -126,6 +126,14 @@ parity columns of rank 252. A round trip sends random messages through the
 encoder, noiseless symbols and the block model, and reads the same 1,723
 information bits and 1,536 uncoded bits back from the output stream.
 
+``Block.run_stream`` applies the specification's framing rules to a list of
+accepted beats, each with its ``sym_last``, and returns the output frames in
+the order of their first beats: the decoded frame for a whole frame, and a
+blank frame (51 zero words, ``dec_fail`` set, no iterations) for a frame
+dropped by an early or a late ``sym_last``. A test feeds it whole frames with
+an early and a late ``sym_last`` between them and checks the five frames
+that come out.
+
 Acceptance checks
 ~~~~~~~~~~~~~~~~~
 

@@ -286,7 +286,9 @@ are all zero, with ``dec_fail`` set on the last. So every run of input beats
 that ends with ``sym_last`` gives exactly one output frame, and a receiver
 that deals frames to several decoders and collects them in turn stays
 aligned. A blank frame counts in FRAMES_OUT and FRAMES_FAILED when it is
-offered and adds no iterations.
+offered and adds no iterations. The reference model applies the same
+framing rules to a stream of accepted beats and gives the same frames, blank
+ones included, in the same order.
 
 Memories
 --------

@@ -120,6 +120,31 @@ class Block:
         words = pack_words(stream_bits(self.code, codeword, uncoded))
         return FrameResult(words, decoding.dec_fail, decoding.iterations, codeword, decoding)
 
+    def run_stream(self, accepted, config_register=DEFAULT_CONFIG):
+        """Output frames, in order, for accepted input beats given as (beat, sym_last) pairs"""
+        results = []
+        frame = []
+        discarding = False
+        for beat, last in accepted:
+            if discarding:
+                discarding = not last
+                continue
+            frame.append(beat)
+            if len(frame) == BEATS and last:
+                results.append(self.run(frame, config_register))
+            elif last or len(frame) == BEATS:
+                # An early sym_last or a 256th beat without it drops the frame, which leaves as a blank frame
+                results.append(blank_frame())
+                discarding = not last
+            else:
+                continue
+            frame = []
+        return results
+
+
+def blank_frame():
+    return FrameResult([0] * OUTPUT_BEATS, True, 0, None, None)
+
 
 # test frames
 

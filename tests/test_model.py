@@ -281,6 +281,34 @@ class Equivalence(unittest.TestCase):
               f"{saturating} saturate", flush=True)
 
 
+class Framing(unittest.TestCase):
+    def test_dropped_frames_leave_blank_in_order(self):
+        transmitter = frame.Transmitter(CODE, 7)
+        whole = [transmitter.frame(0.0)[0] for _ in range(3)]
+        accepted = []
+        accepted += [(beat, index == frame.BEATS - 1) for index, beat in enumerate(whole[0])]
+        accepted += [(beat, index == 99) for index, beat in enumerate(whole[1][:100])]
+        accepted += [(beat, index == frame.BEATS - 1) for index, beat in enumerate(whole[1])]
+        accepted += [(beat, index == 299) for index, beat in enumerate(whole[2] + whole[2][:44])]
+        accepted += [(beat, index == frame.BEATS - 1) for index, beat in enumerate(whole[2])]
+        accepted += [(beat, False) for beat in whole[0][:10]]
+        results = BLOCK.run_stream(accepted)
+        print(f"framing: {len(accepted)} beats give {len(results)} frames")
+        self.assertEqual(len(results), 5)
+        for position, source in ((0, 0), (2, 1), (4, 2)):
+            expected = BLOCK.run(whole[source])
+            self.assertEqual(results[position].words, expected.words)
+            self.assertEqual(results[position].dec_fail, expected.dec_fail)
+        for position in (1, 3):
+            self.assertEqual(results[position].words, [0] * frame.OUTPUT_BEATS)
+            self.assertTrue(results[position].dec_fail)
+            self.assertEqual(results[position].iterations, 0)
+
+    def test_blank_frame_differs_from_a_decoded_one(self):
+        accepted = [(beat, index == 255) for index, beat in enumerate(frame.Transmitter(CODE, 8).frame(0.0)[0])]
+        self.assertNotEqual(BLOCK.run_stream(accepted)[0].words, frame.blank_frame().words)
+
+
 class Vectors(unittest.TestCase):
     def test_generated_files_up_to_date(self):
         with tempfile.TemporaryDirectory(dir=SCRATCH) as scratch:
