@@ -147,7 +147,7 @@ shift-faults: $(NETLISTS)/3_place.v $(FLOW_RESULTS)/3_place.odb
 SIGNOFF_PARASITICS ?= build/signoff_full/parasitics
 SIGNOFF_FULL = $(patsubst %/parasitics,%,$(SIGNOFF_PARASITICS))
 FINAL_STAGE ?= 7_eco
-signoff:
+signoff: platform
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) -D stage=6_final --only parasitics --out $(SIGNOFF_FULL)
 	$(MAKE) --no-print-directory eco
