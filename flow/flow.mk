@@ -152,11 +152,12 @@ $(FLOW_RESULTS)/5_1_grt_timing.rpt: $(FLOW_RESULTS)/5_1_grt.odb flow/report_timi
 	FLOW_DB=$< FLOW_PARASITICS=global_routing PLATFORM_DIR=$(PLATFORM_COPY) \
 	    $(LAYOUT_TCL) flow/report_timing.tcl > $@
 
-# Draw the placed and the routed layout
+# Draw the placed and the routed layout, and the final one by unit
+# The routed.png and units.png in doc/images are committed copies of this target's output.
 PICTURES = $(FLOW_WORK)/pictures
 PICTURE_LEFS = $(PLATFORM_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 
-images: $(PICTURES)/placed.png $(PICTURES)/routed.png
+images: $(PICTURES)/placed.png $(PICTURES)/routed.png $(PICTURES)/units.png
 
 $(PICTURES)/placed.png: $(FLOW_RESULTS)/3_place.def scripts/render_layout.py
 	mkdir -p $(PICTURES)
@@ -165,6 +166,10 @@ $(PICTURES)/placed.png: $(FLOW_RESULTS)/3_place.def scripts/render_layout.py
 $(PICTURES)/routed.png: $(FLOW_RESULTS)/6_final.def scripts/render_layout.py
 	mkdir -p $(PICTURES)
 	$(PYTHON_EXE) scripts/render_layout.py $< $@ --width 900 --layers M2,M3,M4,M5,M6,M7 --lef $(PICTURE_LEFS)
+
+$(PICTURES)/units.png: $(FLOW_RESULTS)/7_eco.def scripts/render_units.py scripts/render_layout.py
+	mkdir -p $(PICTURES)
+	$(PYTHON_EXE) scripts/render_units.py $< $@ --width 900 --lef $(PICTURE_LEFS)
 
 # Check the floorplan and scan targets
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
