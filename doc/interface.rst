@@ -30,8 +30,8 @@ port               dir   width  clock      function
 ``s_axi_b*``       both         s_axi_aclk ``bresp[1:0]``, ``bvalid``, ``bready``
 ``s_axi_ar*``      both         s_axi_aclk ``araddr[7:0]``, ``arvalid``, ``arready``
 ``s_axi_r*``       both         s_axi_aclk ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``
-``scan_en``        in    1                 scan shift enable, 0 in functional mode
-``test_mode``      in    1                 test mode, 0 in functional mode
+``scan_en``        in    1                 scan shift enable, opens every clock gate, 0 in functional mode
+``test_mode``      in    1                 test mode, bypasses the reset synchronizers and opens every clock gate, 0 in functional mode
 ``scan_in``        in    16                scan chain inputs
 ``scan_out``       out   16                scan chain outputs
 ================== ===== ====== ========== ==========================================================
@@ -144,6 +144,21 @@ AXI alone          CONFIG returns to its reset value and an access in progress i
 
 Reads of the counters during a core reset return zero. Every port accepts a
 transfer in the first cycle after its reset ends.
+
+Test mode
+---------
+
+Hold ``test_mode`` and ``scan_en`` low in functional mode. While
+``test_mode`` is high, each reset follows its pin without the synchronizer,
+and every clock gate is open, so every gated register loads at each edge of
+its clock whatever its enable. For each ``clk`` edge with ``test_mode``
+high, FRAMES_OUT, FRAMES_FAILED and FRAMES_DROPPED count one and ITERATIONS
+adds the count of a stored frame. ``dec_data``, ``dec_last`` and
+``dec_fail`` can change while ``dec_valid`` is high and ``dec_ready`` low,
+and the rest of the frame being sent no longer matches its decoding. An AXI
+access in progress can write or return other data, and CONFIG keeps its
+value. After ``test_mode`` falls, reset the core with ``rst_n`` before you
+send frames again.
 
 Clock skew at the pins
 ----------------------

@@ -360,3 +360,15 @@ Register groups with an enable and eight or more bits are gated with the
 A gated group with a reset has the synchronized reset in its gate's enable.
 Every flop except those of the reset synchronizers is replaced by a scan flop
 after the floorplan and stitched into one of 16 chains by location.
+
+While ``test_mode`` or ``scan_en`` is high, every clock gate is open, so
+every gated register loads at each edge of its clock whatever its enable. At
+each such ``clk`` edge FRAMES_OUT, FRAMES_FAILED and FRAMES_DROPPED count one
+and ITERATIONS adds a stored frame's count. The output register and its
+spare take the data behind them even while ``dec_ready`` is low, and every
+group of the uncoded-bit buffers takes the bits that the recovery forms in
+that cycle. The frames that the block holds are therefore not kept, and the
+core must be reset after both pins fall before frames are sent again.
+In the AXI domain the write data and read data registers are gated, so an
+access in progress can write or return other data. CONFIG has no clock gate
+and keeps its value.

@@ -77,7 +77,7 @@ run                sets               what it covers
 ``backpressure``   noisy              ``dec_ready`` low for 100 to 600 cycles at a time between random stretches, with the input always offered
 ``gaps``           clean              ``sym_valid`` in bursts of 1 to 64 beats, gaps of 1 to 20 cycles and idle stretches of 100 to 300 cycles
 ``axi``            offsets, offset0   the AXI transfers below, then a CONFIG change between two sets
-``reset_core``     workload, clean    a core reset in mid-frame at both ports with counter reads on both sides of its entry, resets while two frames decode, while each is flushed and while each is unloaded, and a reset with four frames held
+``reset_core``     workload, clean    a core reset in mid-frame at both ports with counter reads on both sides of its entry, resets while two frames decode, while each is flushed and while each is unloaded, a reset with four frames held, and one ``clk`` edge in test mode with the output held
 ``reset_axi``      workload, noisy    an AXI reset in mid-traffic, with read data taken at the last edge before it acts
 ``last``           clean, noisy       early and late ``sym_last``, with blank frames between whole frames, in a row, behind a frame of six iterations and behind a held output
 ``order``          noisy, clean       frames of 4 to 6 iterations alternating with frames of 1 or 2, back to back with early stop, so that later frames end their decoding first
@@ -152,6 +152,22 @@ before the end of the first of them. After 3,000 cycles the block must hold
 exactly four whole frames, the first of them partly sent. The bench then
 resets the core, the frame being sent stops without ``dec_last``, and the
 next two frames must again come out alone.
+
+The run then checks test mode as the specification describes it in the
+section Clock gating and scan. The bench sends one more clean frame and
+holds ``dec_ready`` low from beat 29 on. After 400 cycles the output
+register, the spare and the stream are full, and the uncoded bits of block
+column 18 (beat 32, bits 47:0) wait in their buffer. The bench raises
+``test_mode`` for one ``clk`` edge, from which the output checks are off
+until the next core reset. FRAMES_OUT, FRAMES_FAILED and FRAMES_DROPPED must
+then read one more than the bench counted. When ``dec_ready`` rises, the
+first three beats taken must be beats 30, 31 and 31 of the frame, since the
+output register and the spare took the next beats at that edge. In the
+fourth, the four 12-bit groups of column 18's uncoded bits must be alike,
+because at that edge every group took the bits that the recovery formed
+then. The frame's own groups differ (0xc31, 0x457, 0xca3 and 0xfd5, against
+0x690 four times after the edge). A core reset then clears the block, the
+counters read zero, and the next two frames must come out alone.
 
 The ``reset_axi`` run decodes three workload frames under their own CONFIG.
 Once the last of them has started to leave, it leaves a write address
@@ -245,13 +261,13 @@ run                frames cycles   Verilator   four-state
 ``backpressure``   16     17,315   0.3         0.6
 ``gaps``           8      6,063    0.1         0.4
 ``axi``            12     11,285   0.2         0.5
-``reset_core``     22     30,441   0.6         0.7
+``reset_core``     24     33,137   1.0         1.1
 ``reset_axi``      19     20,715   0.4         0.9
 ``last``           20     8,323    0.2         0.4
 ``order``          12     10,289   0.2         0.5
 ``slots``          12     10,375   0.2         0.4
 ``directed1``      17     10,579   0.3         0.5
-all                                  4.1         7.1
+all                                  4.5         7.5
 ================== ====== ======== =========== ============
 
 Every run also passes in Verilator from three random starting states and
@@ -294,12 +310,12 @@ another.
 ============== ======= ======= ========= ========
 draw           drawn   caught  set aside survived
 ============== ======= ======= ========= ========
-all modules    30      29      1         1
+all modules    30      30      1         0
 control logic  20      19      1         1
 ============== ======= ======= ========= ========
 
-Mutants 12, 96 and 30 survived an earlier version of the bench. The table
-gives them with the two survivors and what answers each:
+Mutants 12, 96, 30 and 6 survived earlier versions of the bench. The table
+gives them with the survivor and what answers each:
 
 ====== ============================================================ =========================================================================
 mutant change                                                       answer
@@ -307,19 +323,45 @@ mutant change                                                       answer
 12     ``awready`` ignores a write address that waits for its data  ``axi``: an address held without its data, with a second address behind it
 96     the write target stays CONFIG when the address comes first   ``axi``: address-first writes to the 63 other offsets
 30     the parity of check lane 58 stuck at 0                       ``directed1``: the lanes frame of lane 58 leaves with ``dec_fail`` clear
-6      the test enable of a clock gate stuck at 0                   survives because it shows only in scan mode, which the scan shift simulation covers
+6      the test enable of the gate of uncoded group 2 of the even   ``reset_core``: one ``clk`` edge in test mode with the output held at beat
+       columns stuck at 0                                           29, after which the four uncoded groups of column 18 must be alike
 95     the flush flag of decoding context 1 kept through a reset    survives because it cannot change an output (below)
 ====== ============================================================ =========================================================================
 
 The new draw holds one mutant in the reset synchronizers (5, the second
 stage of the core synchronizer stuck at 1), which ``last`` caught.
 
-Mutant 95 survives although ``reset_core`` resets while each context
-flushes and starts both contexts again after every reset. A context that
-has finished a frame keeps its flush flag high until its next frame starts,
-so a high flag in an idle context is an ordinary state. The flag acts only
-while its context is active, which takes a frame start, and that start
-clears the flag. The proof of the sign-off command leaves the mutant
+Mutant 6 used to show only in scan mode. In ``reset_core`` its group keeps
+the bits of column 18 (0xca3) while the other three take 0x690, and the run
+fails with ``uncoded groups of column 18 after test mode 690 690 ca3 690,
+expected four alike``.
+
+Mutant 95 leaves the flush flag of context 1 out of the core reset. A
+context that has finished a frame keeps its flag high until its next frame
+starts, so after a reset the flag of an idle context 1 is often high where
+the RTL has it low. The flag acts on a slot only while its context decodes,
+and context 1 decodes only after a frame start, which clears the flag.
+Before that start, the flag still reaches the slot registers, because they
+load during the reset from context 1, and the flush bit and table row of
+the empty beats in the pipeline then differ until the next slot begins.
+Every memory write, sign memory access, slot end and R_new update is
+qualified by the valid flag of its stage, so these beats change only the
+check lanes' pipeline registers, which also run while a blank frame is
+unloaded before any slot, and through them the message memory's write data
+while no write is enabled. No output changes.
+
+The bench cannot show what no output shows. ``reset_core`` resets while
+each context flushes and starts both contexts again after every reset, and
+the mutant passes it. A one-off simulation, whose harness is not part of
+the repository and which no target repeats, ran the RTL and a copy with the
+mutant side by side for 8 million cycles of random symbols, frame lengths,
+backpressure and CONFIG writes, with 1,412 core resets. No output differed
+in any cycle, while the flag differed in 14 to 19% of the cycles and the
+message memory's write data in 4 to 7%, never in a cycle with a write
+enabled. A sequential equivalence proof of the two from reset, with both
+clocks, ended without an answer at its 20-minute budget. It compares the
+memories at their pins, where the write data do differ, so it could not
+pass in that form. The proof of the sign-off command also leaves the mutant
 undecided, so it counts as a survivor.
 
 Four-state check
@@ -382,9 +424,11 @@ bench's estimate of the schedule, and only the output order itself is
 checked on the block.
 
 The counters do not reach their wrap at 2^32. Unaligned AXI addresses are
-not used. ``scan_en`` and ``test_mode`` are held at 0, and the scan chains
-are left to the scan shift simulation, which also covers the test enables of
-the clock gates.
+not used. ``scan_en`` is held at 0, and ``test_mode`` is high only for the
+one edge in ``reset_core``, which shows at the ports the test enables of the
+three frame counters' gates, the output and spare registers' gates and the
+four gates of the even columns' uncoded bits. The test enables of the other
+gates and the scan chains are left to the scan shift simulation.
 
 The equivalence proof of the placed netlist takes an unknown value of the
 RTL as free, because the RTL of a demapper lane indexes a table of reduced
