@@ -146,6 +146,23 @@ def llr_shift(arguments):
                     f"saturated LLRs {100 * saturated / (count * 2048):.0f}%")
 
 
+def demap_table(arguments):
+    say(f"writing the demapper lane's outputs for all 65,536 coordinate pairs to {arguments.out}")
+    lines = []
+    for x in range(256):
+        for y in range(256):
+            vx = x - 256 if x >= 128 else x
+            vy = y - 256 if y >= 128 else y
+            llrs, qx, qy = dsq128.demap(vx, vy)
+            word = qy << 5 | qx
+            for value in reversed(llrs):
+                word = word << 6 | (value & 0x3F)
+            lines.append(f"{word:09x}")
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    say(f"  {len(lines)} lines, each {{copy, LLR c3, c2, c1, c0}} for x = line / 256 and y = line % 256")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -173,10 +190,13 @@ def main():
     command.add_argument("--shift", type=int, nargs="+", default=[4, 5, 6, 7])
     command.add_argument("--offset", type=int, nargs="+", default=[1])
 
+    command = commands.add_parser("demap-table", help="write the demapper lane's outputs for every input pair")
+    command.add_argument("--out", required=True)
+
     arguments = parser.parse_args()
     handlers = {"check": check, "generate": generate, "verify": verify,
                 "directed": directed, "search-directed": search_directed, "lanes": lanes,
-                "llr-shift": llr_shift}
+                "llr-shift": llr_shift, "demap-table": demap_table}
     try:
         handlers[arguments.command](arguments)
     except (code_module.AcceptanceError, table.TableError, vectors.VectorError) as error:

@@ -39,7 +39,9 @@ module demap_lane (
     return 4'({1'b0, high[4:1]} - best_level);
   endfunction
 
-  // Reduced squares d (8 d + l) of one coordinate for d = -5 .. 5, the offsets that the level classes below reach
+  // Reduced squares d (8 d + l) of one coordinate
+  // The level classes below reach d = -5 .. 5 only, but the table covers every value of the 4-bit offset, so
+  // that no read can pass its end. The five entries outside that range are never selected.
   function automatic logic [7:0] reduced_square(input logic [3:0] low, input int offset);
     logic signed [9:0] distance;
     distance = 10'(8 * offset) + 10'(signed'(low ^ 4'b1000));
@@ -61,7 +63,7 @@ module demap_lane (
   endfunction
 
   logic [7:0]  z [2];
-  logic [7:0]  reduced [2][11];
+  logic [7:0]  reduced [2][16];
 
   // stage 1: reduced squares to the nearest level of each class, per coordinate c
   // parity[c][p]: levels with a mod 2 = p
@@ -104,16 +106,16 @@ module demap_lane (
 
   always_comb
     for (int c = 0; c < 2; c++)
-      for (int offset = -5; offset <= 5; offset++)
-        reduced[c][offset + 5] = reduced_square(z[c][3:0], offset);
+      for (int offset = -8; offset <= 7; offset++)
+        reduced[c][unsigned'(4'(offset))] = reduced_square(z[c][3:0], offset);
 
   always_comb
     for (int c = 0; c < 2; c++)
       for (int p = 0; p < 2; p++) begin
-        parity_next[c][p] = 5'(reduced[c][5 + int'(nearest_offset(z[c][7:3], p, -1, 2, 8))]);
+        parity_next[c][p] = 5'(reduced[c][unsigned'(nearest_offset(z[c][7:3], p, -1, 2, 8))]);
         for (int b = 0; b < 2; b++) begin
-          quarter_next[c][b][p] = 7'(reduced[c][5 + int'(nearest_offset(z[c][7:3], p + 2 * b, -1, 4, 4))]);
-          eighth_next[c][b][p] = reduced[c][5 + int'(nearest_offset(z[c][7:3], p + 4 * b, p + 4 * b + 2, 8, 2))];
+          quarter_next[c][b][p] = 7'(reduced[c][unsigned'(nearest_offset(z[c][7:3], p + 2 * b, -1, 4, 4))]);
+          eighth_next[c][b][p] = reduced[c][unsigned'(nearest_offset(z[c][7:3], p + 4 * b, p + 4 * b + 2, 8, 2))];
         end
       end
 
