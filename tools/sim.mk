@@ -27,7 +27,7 @@ define judge_run
   printf '%-28s %s %6.1f s  %s\n' "$$name" $$result "$$seconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"
 endef
 
-.PHONY: bench bench-verilator bench-sim bench-xcheck
+.PHONY: bench bench-verilator bench-sim bench-xcheck demap-unit
 
 bench: bench-verilator bench-sim bench-xcheck
 
@@ -80,3 +80,20 @@ bench-xcheck:
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	$(judge_run); \
 	[ $$failed -eq 0 ]
+
+# Compare a demapper lane with the model at every coordinate pair
+# The same run on a copy of the table with one wrong copy field must fail, to show that the comparison bites.
+UNIT_DIR = $(BENCH_DIR)/unit
+UNIT_RUN = poppy sim --threads $(THREADS) rtl/demap_lane.sv tb/demap_lane_tb.sv --top demap_lane_tb
+demap-unit:
+	@mkdir -p $(UNIT_DIR)
+	python3 -m model demap-table --out $(UNIT_DIR)/demap_lane.hex
+	@$(UNIT_RUN) +expected=$(UNIT_DIR)/demap_lane.hex > $(UNIT_DIR)/demap_lane.log 2>&1; rc=$$?; \
+	tail -n 2 $(UNIT_DIR)/demap_lane.log; \
+	[ $$rc -eq 0 ] && [ "$$(tail -n 1 $(UNIT_DIR)/demap_lane.log)" = "UNIT PASS" ] \
+	  || { echo "demap-unit: the lane differs from the model"; exit 1; }
+	@sed '1000s/^./f/' $(UNIT_DIR)/demap_lane.hex > $(UNIT_DIR)/demap_lane_wrong.hex
+	@$(UNIT_RUN) +expected=$(UNIT_DIR)/demap_lane_wrong.hex > $(UNIT_DIR)/demap_lane_wrong.log 2>&1; rc=$$?; \
+	if [ $$rc -ne 0 ] && grep -q "1 mismatches" $(UNIT_DIR)/demap_lane_wrong.log; then \
+	  echo "demap-unit: the wrong table gave its one mismatch"; \
+	else echo "demap-unit: the wrong table was not caught"; exit 1; fi
