@@ -430,8 +430,14 @@ three frame counters' gates, the output and spare registers' gates and the
 four gates of the even columns' uncoded bits. The test enables of the other
 gates and the scan chains are left to the scan shift simulation.
 
-The equivalence proof of the placed netlist takes an unknown value of the
-RTL as free, because the RTL of a demapper lane indexes a table of reduced
-squares with an offset that synthesis cannot bound to the table. A unit run
-of every one of the 65,536 coordinate pairs gave the model's LLRs, but the
-proof alone does not show that such a value never reaches an output.
+Demapper lane unit run
+----------------------
+
+``make demap-unit`` drives one demapper lane with every one of the 65,536
+coordinate pairs and compares its stored copy and its four LLRs with the
+model's, which ``python3 -m model demap-table`` writes for the run. The same
+run on a copy of that table with one wrong entry must report exactly that
+mismatch, which shows that the comparison is made. Each lane's table of
+reduced squares has an entry for every value of its 4-bit offset, so no read
+of the RTL can return an unknown value, and the equivalence proofs of the
+synthesized and placed netlists take no unknown value of the RTL as free.
