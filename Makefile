@@ -39,7 +39,7 @@ $(MACRO_VIEWS) &: scripts/macro_power_views.py
 
 # Run what CI runs
 # The steps run one after another. A step that needs an earlier one is skipped when that one failed.
-CI_STEPS = model-test bench placement place equiv-place early check-floorplan scan-shift check-faults mutants coverage
+CI_STEPS = model-test demap-unit bench placement place equiv-place early check-floorplan scan-shift check-faults mutants coverage
 CI_PLACED = place equiv-place early check-floorplan scan-shift check-faults
 CI_NEEDS = mutants:bench coverage:bench $(addsuffix :placement,$(CI_PLACED))
 test:
