@@ -123,9 +123,11 @@ early: $(FLOW_RESULTS)/3_place.def platform
 	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT).early
 
 # Shift a pattern through every scan chain
+# The clock tree stage reorders the chains, so the placed netlist has a chain record of its own.
 SHIFT_STAGE ?= 3_place
+SHIFT_CHAINS = $(FLOW_RESULTS)/scan_chains$(if $(filter 3_place,$(SHIFT_STAGE)),_3_place).tsv
 scan-shift: $(NETLISTS)/$(SHIFT_STAGE).v $(FLOW_RESULTS)/$(SHIFT_STAGE).odb scripts/scan_shift.py
-	python3 scripts/scan_shift.py $< --chains $(FLOW_RESULTS)/scan_chains.tsv --kit-models $(SHIFT_KIT_MODELS) \
+	python3 scripts/scan_shift.py $< --chains $(SHIFT_CHAINS) --kit-models $(SHIFT_KIT_MODELS) \
 	    --models $(MACRO_MODELS) --simulator "$(SHIFT_SIMULATE)" --work $(SHIFT_WORK)/$(SHIFT_STAGE)
 
 # See each check of the placed design fail on its deliberate faults
@@ -138,7 +140,7 @@ layout-faults: $(FLOW_RESULTS)/3_place.odb
 	    python3 tests/test_layout_checks.py
 
 shift-faults: $(NETLISTS)/3_place.v $(FLOW_RESULTS)/3_place.odb
-	SHIFT_NETLIST=$< SHIFT_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv SHIFT_SIMULATE="$(SHIFT_SIMULATE)" \
+	SHIFT_NETLIST=$< SHIFT_CHAINS=$(FLOW_RESULTS)/scan_chains_3_place.tsv SHIFT_SIMULATE="$(SHIFT_SIMULATE)" \
 	    SHIFT_KIT_MODELS=$(SHIFT_KIT_MODELS) SHIFT_MODELS="$(MACRO_MODELS)" python3 tests/test_scan_shift.py
 
 # Rebuild to GDS, mend by ECO and sign off

@@ -56,8 +56,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Repair margins
-# The memories want about 50 ps of hold on every input at both corners, and sign-off extracts its own
-# parasitics, which differ from the estimates by a few ps, so hold repair keeps a margin.
+# Sign-off's extracted hold slack has come out up to 8 ps under the flow's global-route estimate on endpoints
+# near the margin, and timing the block flat in its top costs a few ps more, so hold repair keeps 15 ps.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
 

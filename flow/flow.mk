@@ -11,7 +11,8 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: platform synth floorplan place cts grt route final eco images check-floorplan power-sources ir-estimate
+.PHONY: platform synth floorplan place cts grt route final eco images check-floorplan power-sources ir-estimate \
+    hold-census
 
 # Build the seven-layer platform
 platform: $(PLATFORM_TECH_LEF)
@@ -171,9 +172,40 @@ $(PICTURES)/units.png: $(FLOW_RESULTS)/7_eco.def scripts/render_units.py scripts
 	mkdir -p $(PICTURES)
 	$(PYTHON_EXE) scripts/render_units.py $< $@ --width 900 --lef $(PICTURE_LEFS)
 
+# Count the hold buffers of a stage by endpoint class
+# Each buffer is dated by the first stage whose census holds it, and the clock tree stage's report gives the
+# endpoints before repair.
+HOLD_STAGE ?= 7_eco
+HOLD_CENSUS = $(FLOW_WORK)/hold_census
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ldpc_decoder/base
+HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+ifeq ($(HOLD_STAGE),4_cts)
+HOLD_STAGES = 4_cts
+else ifeq ($(HOLD_STAGE),5_1_grt)
+HOLD_STAGES = 4_cts 5_1_grt
+else
+HOLD_STAGES = 4_cts 5_1_grt $(HOLD_STAGE)
+endif
+
+hold-census: $(foreach stage,$(HOLD_STAGES),$(HOLD_CENSUS)/$(stage)/buffers.tsv) scripts/hold_census.py
+	python3 scripts/hold_census.py $(HOLD_CENSUS) --stages $(HOLD_STAGES) --before 4_cts \
+	    --margin $(HOLD_SLACK_MARGIN) --tsv $(HOLD_CENSUS)/$(HOLD_STAGE).tsv
+
+$(HOLD_CENSUS)/%/buffers.tsv: $(FLOW_RESULTS)/%.odb scripts/hold_census.tcl
+	mkdir -p $(@D)
+	HOLD_DB=$< HOLD_SDC=constraints/flow.sdc HOLD_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_COPY) \
+	    HOLD_BEFORE=$(if $(filter 4_cts,$*),$(FLOW_REPORTS)/4_cts_hold_endpoints.tsv) \
+	    $(LAYOUT_TCL) scripts/hold_census.tcl > $(@D)/census.log 2>&1; status=$$?; \
+	    grep '^hold_census:' $(@D)/census.log || tail -n 20 $(@D)/census.log; exit $$status
+
+$(HOLD_CENSUS)/4_cts/buffers.tsv: $(FLOW_REPORTS)/4_cts_hold_endpoints.tsv
+
+$(FLOW_REPORTS)/4_cts_hold_endpoints.tsv:
+	@echo "hold_census: $@ is missing, and only the clock tree stage writes it"; exit 1
+
 # Check the floorplan and scan targets
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/2_floorplan.def --floorplan \
 	    --lef $(PLATFORM_COPY)/lef --settings flow/config.mk $(FLOW_WORK)/floorplan.mk
-	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --chains --record $(FLOW_RESULTS)/scan_chains.tsv \
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --chains --record $(FLOW_RESULTS)/scan_chains_3_place.tsv \
 	    --lef $(PLATFORM_COPY)/lef --settings flow/config.mk $(FLOW_WORK)/floorplan.mk

@@ -219,5 +219,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $record
 
+# Keep the placed order
+# The clock tree stage reorders the chains and rewrites scan_chains.tsv, and the placed netlist's shift test
+# reads this copy.
+file copy -force $::env(RESULTS_DIR)/scan_chains.tsv $::env(RESULTS_DIR)/scan_chains_3_place.tsv
+
 # Tie the new buffers and latches to the supplies
 global_connect
