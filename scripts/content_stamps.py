@@ -6,6 +6,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import time
 
 SOURCE_FOLDERS = ("constraints", "flow", "model", "rtl", "scripts", "signoff", "sim", "tb", "tests", "tools")
 SOURCE_FILES = ("Makefile", "design.json")
