@@ -181,18 +181,55 @@ bench-figures: bench-verilator
 # Write the hand-off views
 # Each corner's Liberty comes from a session of its own, since one session with several corners mixes their
 # delays into each view. The views read an SDC without driving cells, which would count into every arc.
+# Every view is timed on sign-off's own parasitics, which go out with it. Each mode's SDC gets a numeric form
+# for each corner, with the port budgets counted from that corner's mean clock arrival, as sign-off counts them.
 VIEW_CORNERS = SS TT FF
-views: $(FLOW_RESULTS)/$(FINAL_STAGE).gds $(FLOW_RESULTS)/$(FINAL_STAGE).odb scripts/write_views.tcl
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/views_input.sdc
+VIEW_MODES = func shift
+VIEW_DB = $(FLOW_RESULTS)/$(FINAL_STAGE).odb
+VIEW_PARASITICS = $(SIGNOFF_OUT)/parasitics
+VIEW_LOGS = $(VIEWS)/logs
+VIEW_LEFS = $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
+RUN ?= unrecorded
+views: $(VIEW_DB) $(FLOW_RESULTS)/$(FINAL_STAGE).def $(FLOW_RESULTS)/$(FINAL_STAGE).gds \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/$(corner).spef) scripts/write_views.tcl \
+        scripts/write_numeric_sdc.tcl scripts/finish_abstract_lef.py scripts/write_scan_description.py \
+        scripts/write_manifest.py
+	rm -rf $(VIEWS) && mkdir -p $(VIEW_LOGS)
 	for corner in $(VIEW_CORNERS); do \
-	  FLOW_DB=$(FLOW_RESULTS)/$(FINAL_STAGE).odb VIEW_SDC=$(VIEWS)/views_input.sdc VIEW_CORNER=$$corner \
-	    VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
-	    $(LAYOUT_TCL) scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  cp $(VIEW_PARASITICS)/$$corner.spef $(VIEWS)/ldpc_decoder_$$corner.spef || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    FLOW_DB=$(VIEW_DB) SDC_SOURCE=constraints/$$mode.sdc SDC_CORNER=$$corner \
+	      SDC_SPEF=$(VIEWS)/ldpc_decoder_$$corner.spef SDC_OUT=$(VIEWS)/ldpc_decoder_$${mode}_$$corner.sdc \
+	      PLATFORM_DIR=$(PLATFORM_COPY) $(LAYOUT_TCL) scripts/write_numeric_sdc.tcl \
+	      > $(VIEW_LOGS)/sdc_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(VIEW_LOGS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^write_numeric_sdc:' $(VIEW_LOGS)/sdc_$${mode}_$$corner.log; \
+	  done; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  grep -v set_driving_cell $(VIEWS)/ldpc_decoder_func_$$corner.sdc > $(VIEW_LOGS)/views_input_$$corner.sdc; \
+	  FLOW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_LOGS)/views_input_$$corner.sdc VIEW_CORNER=$$corner \
+	    VIEW_SPEF=$(VIEWS)/ldpc_decoder_$$corner.spef VIEW_RAW_LEF=$(VIEW_LOGS)/ldpc_decoder_raw.lef \
+	    VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
+	    $(LAYOUT_TCL) scripts/write_views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/finish_abstract_lef.py $(VIEW_LOGS)/ldpc_decoder_raw.lef --def $(FLOW_RESULTS)/$(FINAL_STAGE).def \
+	    --out $(VIEWS)/ldpc_decoder.lef
 	cp $(FLOW_RESULTS)/$(FINAL_STAGE).gds $(VIEWS)/ldpc_decoder.gds
-	cp constraints/func.sdc $(VIEWS)/ldpc_decoder_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/ldpc_decoder_shift.sdc
-	rm $(VIEWS)/views_input.sdc
+	$(PYTHON_EXE) scripts/check_gds_stack.py $(VIEWS)/ldpc_decoder.gds
+	python3 scripts/write_scan_description.py $(VIEWS)/ldpc_decoder.v --lef $(VIEW_LEFS) \
+	    --shift-sdc constraints/shift.sdc --record $(FLOW_RESULTS)/scan_chains.tsv \
+	    --json $(VIEWS)/ldpc_decoder_scan.json --table $(VIEWS)/ldpc_decoder_scan.txt
+	python3 scripts/write_manifest.py $(VIEWS) --stage $(FINAL_STAGE) --run $(RUN) --skip 'logs/*' \
+	    --source '*.gds=$(FLOW_RESULTS)/$(FINAL_STAGE).gds' \
+	    --source '*.spef=$(VIEW_PARASITICS)' \
+	    --source '*_func_*.sdc=constraints/func.sdc $(VIEW_DB) $(VIEW_PARASITICS)' \
+	    --source '*_shift_*.sdc=constraints/shift.sdc $(VIEW_DB) $(VIEW_PARASITICS)' \
+	    --source '*.lib=$(VIEW_DB) constraints/func.sdc $(VIEW_PARASITICS)' \
+	    --source '*.lef=$(VIEW_DB) $(FLOW_RESULTS)/$(FINAL_STAGE).def' \
+	    --source '*_scan.*=$(VIEW_DB) constraints/shift.sdc $(FLOW_RESULTS)/scan_chains.tsv' \
+	    --source '*.v=$(VIEW_DB)'
 	ls -l $(VIEWS)

@@ -103,9 +103,37 @@ also bypasses the reset synchronizers and opens every clock gate while
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty timing views for SS,
-TT and FF (each from a session of its own), the netlist, the SPEF (the kit
-has one set of extraction rules) and the SDC of each mode under
-``build/views/``. The memories have abstract, typical-only
-views in the kit, so every figure that depends on their timing or power is
-an estimate.
+``make views`` writes the views of the signed-off database, the ECO stage,
+to ``build/views/``. Run it after ``make signoff``, and give the sign-off
+run's number as ``RUN`` (``make views RUN=nnn``) so that the manifest names
+it. Every view is timed on the parasitics that sign-off extracted, which go
+out with it, and each Liberty view comes from a layout session of its own.
+
+============================== ==================================================================
+file                           view
+============================== ==================================================================
+``ldpc_decoder.gds``           the signed-off layout on M1 to M7, with the memories as empty abstract cells
+``ldpc_decoder.lef``           outline, signal pins on their edges and layers, VDD and VSS on the M7 straps, obstructions on M1 to M7
+``ldpc_decoder_SS.lib``        functional-mode timing at SS, likewise ``_TT`` and ``_FF``
+``ldpc_decoder.v``             netlist without taps, fillers and decaps, for timing and simulation
+``ldpc_decoder_pg.v``          netlist of every cell with its supply connections, for chip LVS
+``ldpc_decoder_SS.spef``       sign-off's parasitics at SS, likewise ``_TT`` and ``_FF``
+``ldpc_decoder_func_SS.sdc``   functional constraints at SS with numeric port delays, likewise for ``shift`` and the other corners
+``ldpc_decoder_scan.txt``      each chain's ports, length, output polarity, clock domains and lockup latches, and the scan controls in shift and capture
+``ldpc_decoder_scan.json``     the same, with every chain element in shift order
+``manifest.tsv``               each file with its checksum, stage, run, commit and whether the work tree was clean
+============================== ==================================================================
+
+The SDC files load in a timer without the sign-off helper. Each port delay
+is its budget from Timing budgets, counted from the mean clock arrival at
+the block's registers at that corner on that corner's parasitics. A -max
+delay counts from the mean late arrival and a -min delay from the mean early
+one, as sign-off counts from the late or early arrival of one register near
+the mean, so a port path can differ from sign-off by about a picosecond.
+Input delays add the arrival and output delays take it off, and the header
+of each file gives the arrivals. Time each corner with its own SDC, Liberty
+and SPEF.
+
+The kit has one set of extraction rules, so the three SPEF files are the
+same. The memories have abstract, typical-only views in the kit, so every
+figure that depends on their timing or power is an estimate.

@@ -18,20 +18,28 @@ read_db $::env(FLOW_DB)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-# The first session writes the parasitics, with their couplings, and every session times on that file.
-source $platform/setRC.tcl
-if {$corner eq "SS"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/ldpc_decoder.spef
-}
-read_spef $views/ldpc_decoder.spef
+# Read the corner's parasitics
+# The view is timed on the file that sign-off extracted and that goes out with it.
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
 # Write the timing view of the corner
 write_timing_model -library_name ldpc_decoder_$corner $views/ldpc_decoder_$corner.lib
 
 # Write the views that do not depend on the corner, once
 if {$corner eq "SS"} {
-    write_verilog $views/ldpc_decoder.v
-    write_abstract_lef $views/ldpc_decoder.lef
+    # Leave taps, fillers and decaps out of the plain netlist, which serves timing and simulation. The netlist
+    # for LVS keeps every cell of the layout.
+    set physical {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {$type eq "CORE_WELLTAP" || [string match "*SPACER*" $type] || [string match "ENDCAP*" $type]
+                || [string match "DECAP*" [$master getName]]} {
+            dict set physical [$master getName] 1
+        }
+    }
+    write_verilog -remove_cells [dict keys $physical] $views/ldpc_decoder.v
+    write_verilog -include_pwr_gnd $views/ldpc_decoder_pg.v
+    write_abstract_lef $::env(VIEW_RAW_LEF)
 }
