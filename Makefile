@@ -29,7 +29,8 @@ VIEWS = build/views
 LIMITS = signoff/ldpc_decoder.limits.toml
 
 .PHONY: ir-final test model-test mutants coverage placement place-checks equiv equiv-synth equiv-place equiv-fault early \
-    scan-shift check-faults layout-faults shift-faults signoff scan-shift-final final-checks bench-figures views
+    scan-shift check-faults layout-faults shift-faults signoff scan-shift-final final-checks bench-figures views \
+    views-timing
 
 # Give sign-off the memories' timing views without the kit's placeholder power
 MACRO_VIEWS = $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram_256x64,build/macro_views/$(macro).lib)
@@ -233,3 +234,17 @@ views: $(VIEW_DB) $(FLOW_RESULTS)/$(FINAL_STAGE).def $(FLOW_RESULTS)/$(FINAL_STA
 	    --source '*_scan.*=$(VIEW_DB) constraints/shift.sdc $(FLOW_RESULTS)/scan_chains.tsv' \
 	    --source '*.v=$(VIEW_DB)'
 	ls -l $(VIEWS)
+
+# Time the final database with the numeric functional SDC of each corner
+# The figures go beside sign-off's in a run record. This is a comparison, not a check.
+views-timing:
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_DB=$(VIEW_DB) VIEW_SDC=$(VIEWS)/ldpc_decoder_func_$$corner.sdc VIEW_SPEF=$(VIEWS)/ldpc_decoder_$$corner.spef \
+	    VIEW_CORNER=$$corner MACRO_VIEWS=build/macro_views PLATFORM_DIR=$(PLATFORM_COPY) \
+	    $(LAYOUT_TCL) scripts/time_views.tcl > $(VIEW_LOGS)/time_func_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_LOGS)/time_func_$$corner.log; exit 1; }; \
+	  grep '^time_views:' $(VIEW_LOGS)/time_func_$$corner.log; \
+	done
+	python3 -c 'import json; f = json.load(open("$(SIGNOFF_OUT)/report.json"))["figures"]; \
+	    [print("sign-off: %s setup %.3f ps hold %.3f ps" % (c, 1000 * f["setup_slack_func_%s_ns" % c], \
+	     1000 * f["hold_slack_func_%s_ns" % c])) for c in "$(VIEW_CORNERS)".split()]'
