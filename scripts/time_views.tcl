@@ -24,5 +24,11 @@ read_spef $::env(VIEW_SPEF)
 # Report the worst slack and the paths behind it
 puts [format "time_views: %s %s setup %.3f ps hold %.3f ps" $corner [file tail $::env(VIEW_SDC)] \
     [worst_slack -max] [worst_slack -min]]
+foreach {launch capture} {clk s_axi_aclk s_axi_aclk clk} {
+    foreach {delay check} {max setup min hold} {
+        set path [lindex [find_timing_paths -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture]] 0]
+        puts [format "time_views: %s %s from %s to %s %.3f ps" $corner $check $launch $capture [get_property $path slack]]
+    }
+}
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
