@@ -4,52 +4,108 @@ Integration notes
 ``ldpc_decoder`` is a flat hard block for ASAP7 with the metal stack cut to
 M1 to M7. The chip carries 32 copies, four for each port of the octal PHY,
 and each copy takes one frame every 1,408 cycles of its 1.1 GHz core clock.
-This page lists what you need to place, connect and time the block at the
-chip level. Ports, registers and frame formats are in the interface
-description.
+This page lists what you need to place, connect, power, time and test the
+block at the chip level. Ports, registers and frame formats are in the
+interface description. Unless a figure names another run, it comes from run
+020, whose database release 1.0 hands off.
 
-Outline and pins
-----------------
+Outline and placement
+---------------------
 
 The die is 242.838 x 153.900 um (37,373 um2), with a core of 238.518 x
 149.580 um inset by 2.16 um on every side. The core is 1.6:1 and was sized
 for 46% utilization at the floorplan from the first netlists. The outline
-stays fixed since, and the current netlist fills 45.9% of the core at the
-floorplan.
+has stayed fixed since, and the release netlist fills 46.2% of the core at
+the floorplan.
 
-=============== ====== ======= ===========================================================
-interface       edge   layer   ports
-=============== ====== ======= ===========================================================
-symbol input    west   M4      ``sym_data[31:0]``, ``sym_valid``, ``sym_last``, ``sym_ready``
-decoded output  east   M4      ``dec_data[63:0]``, ``dec_valid``, ``dec_last``, ``dec_fail``, ``dec_ready``
-control         south  M5      the AXI4-Lite slave ``s_axi_*``
-clocks, resets  south  M5      ``clk``, ``s_axi_aclk``, ``rst_n``, ``s_axi_aresetn``
-test            south  M5      ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-=============== ====== ======= ===========================================================
+Place the block in its own orientation (R0) on the package's bump lattice,
+so that the die centre lies at the centre of a lattice cell. The lattice
+columns are then at x = 21.419 + 40i um (i = 0 to 5) and the rows at
+y = 16.95 + 40j um (j = 0 to 3) from the die's south-west corner. The bumps
+alternate VDD and VSS in a checkerboard, with VDD where i + j is even, which
+gives 12 feed points for each net. Each lattice column and row carries a VDD
+and a VSS strap pair on M7 and M6, and the redistribution layer must join
+each bump to the crossing of its own net's straps, 0.36 to 0.41 um west and
+south of the lattice point for VDD and east and north of it for VSS.
 
-Nothing of the block lies above M7. Over-the-block routing at the chip level
-is limited to what the block's M7 power straps leave free.
+Pins
+----
+
+Signal pins lie on three edges. The north edge has no pins, and the ten
+memories line the north and south edges inside the core.
+
+=============== ====== ======= ===== ===========================================================
+interface       edge   layer   pins  ports
+=============== ====== ======= ===== ===========================================================
+symbol input    west   M4      35    ``sym_data[31:0]``, ``sym_valid``, ``sym_last``, ``sym_ready``
+decoded output  east   M4      68    ``dec_data[63:0]``, ``dec_valid``, ``dec_last``, ``dec_fail``, ``dec_ready``
+control         south  M5      98    the AXI4-Lite slave ``s_axi_*`` except its clock and reset
+clocks, resets  south  M5      4     ``clk``, ``s_axi_aclk``, ``rst_n``, ``s_axi_aresetn``
+test            south  M5      34    ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+supplies        top    M7      2     ``VDD`` and ``VSS``, each on its 36 vertical M7 straps
+=============== ====== ======= ===== ===========================================================
+
+Routing over the block
+----------------------
+
+Nothing of the block lies above M7, and the chip may route over it on M8
+and above without limit. The block's signal routes use every layer from M2
+to M7 and its supply straps take part of M5, M6 and M7, and the LEF abstract
+gives their shapes as obstructions. The block leaves no channel for chip
+wiring on those layers, so route chip nets around the block below M8, and
+reach its pins from outside the outline on their own layers.
 
 Clocks
 ------
 
 ``s_axi_aclk`` must be divided by two from the core clock outside the block,
 with its rising edges on every second rising edge of ``clk``. The block
-times the two clocks together and has no synchronizer between them, so the
-divided clock must arrive at the block's pin with the same insertion delay
-as ``clk``. The block was closed with 30 ps of skew between the two pins in
-either direction added to the uncertainty of every path between the clocks,
-so the chip must keep the skew between the rising edges of ``s_axi_aclk``
-and ``clk`` at the block's pins within 30 ps at every corner, and check it in
-its own timing. The block's Liberty view does not show its inner paths
-between the two clocks, so the chip's timing of the view alone does not
-cover this. Both clocks run at 100 MHz, in phase, in scan shift.
+times the two clocks together and has no synchronizer between them. It was
+closed with 30 ps of skew between the two pins in either direction added to
+the uncertainty of every path between the clocks, so the chip must keep the
+skew between the rising edges of ``s_axi_aclk`` and ``clk`` at the block's
+pins within 30 ps at every corner, and check it in its own timing. The
+block's Liberty views do not show its inner paths between the two clocks,
+so timing the views alone does not cover this rule.
+
+Each Liberty view carries the insertion delay from the clock pin to the
+block's registers as its minimum and maximum clock tree paths. The table
+gives the rising edge with a 20 ps transition at the pin, and the mean
+arrival at the registers from which sign-off counted the port budgets. The
+earliest ``clk`` sinks are the memories, which are clocked ahead of the
+registers to meet their hold requirement.
+
+=============== ======== ================ ================ ================
+clock           corner   earliest         latest           mean at sign-off
+=============== ======== ================ ================ ================
+``clk``         SS       200.0 ps         329.2 ps         282.9 ps
+``clk``         TT       149.1 ps         238.9 ps         203.0 ps
+``clk``         FF       116.5 ps         188.7 ps         158.7 ps
+``s_axi_aclk``  SS       283.5 ps         295.8 ps         289.8 ps
+``s_axi_aclk``  TT       201.9 ps         211.0 ps         203.6 ps
+``s_axi_aclk``  FF       151.8 ps         161.9 ps         154.4 ps
+=============== ======== ================ ================ ================
+
+Both clocks run at 100 MHz, in phase, in scan shift.
+
+Resets
+------
+
+``rst_n`` and ``s_axi_aresetn`` are asynchronous, active low. Each must be
+held low for at least three cycles of its clock with the clock running. The
+block synchronizes each pin in both directions, so its outputs change only
+after clock edges, also when a reset asserts. A core reset loses every frame
+that the block holds, so the port that deals frames to the block must
+restart its dealing and collecting order after it. An AXI reset alone
+returns CONFIG to its reset value and leaves decoding running.
 
 Timing budgets
 --------------
 
 The block was closed against these external delays, counted from the mean
 clock arrival at the block's own registers. The chip must keep within them.
+The numeric SDC files of the hand-off views give each delay as a number
+against that arrival at each corner.
 
 =============== ====================== =============================================
 interface       external delay         note
@@ -57,48 +113,62 @@ interface       external delay         note
 symbol input    590 ps in, 590 ps out  the port's dealer drives four decoders, so the input is registered right behind the west pins
 decoded output  410 ps in, 410 ps out
 AXI4-Lite       910 ps in and out      half of the AXI period
-other ports     50% of their period
+other ports     50% of their period    resets bounded only by their synchronizers' first stage
 =============== ====================== =============================================
-
-``rst_n`` and ``s_axi_aresetn`` are asynchronous. Each must be held low for
-at least three cycles of its clock with the clock running. The block
-synchronizes each pin in both directions, so its outputs change only after
-clock edges, also when a reset asserts. A core reset loses every frame that
-the block holds, so the port that deals frames to the block must restart its
-dealing and collecting order after it.
 
 Power
 -----
 
-The grid has rails on M1 and M2 and straps on M5, M6 and M7, and uses at most
-20% of the tracks of any layer from M3 up (M5 13.4%, M6 18.9%, M7 16.6%). The
-package redistribution layer feeds the M7 straps at points on a 40 um
-lattice.
+The block draws 47.0 mW at TT on the workload, of which the ten
+memories take 18.9 mW, the specification's figure for them, since the
+kit's memory views carry only a placeholder. Every supply current returns
+through VSS, so both rails carry the same 67 mA at 0.7 V.
 
-Place the block on the bump lattice so that the die centre lies at the centre
-of a lattice cell. The lattice columns are then at x = 21.419 + 40i um
-(i = 0 to 5) and the rows at y = 16.95 + 40j um (j = 0 to 3) from the die's
-south-west corner. The bumps alternate VDD and VSS in a checkerboard, with VDD
-where i + j is even, which gives 12 feed points for each net, the most that a
-40 um lattice puts on this core. Each lattice column and row carries a VDD and
-a VSS strap pair on M7 and M6, and the redistribution layer must join each
-bump to the crossing of its own net's straps, 0.36 to 0.41 um west and south
-of the lattice point for VDD and east and north of it for VSS.
+The grid has rails on M1 and M2 and straps on M5, M6 and M7. It takes these
+shares of each layer's tracks from M3 up, against the limit of 20%:
 
-The static drop limit of 3% per rail is the block's own share of the chip's
-budget, and the chip's drop from the bumps to the block adds to it. With the
-specification's memory power the block's own drop is 1.77% on VDD and 2.01%
-on VSS at sign-off (run 017).
+===== ========== ============
+layer direction  grid share
+===== ========== ============
+M3    vertical   0.63%
+M4    horizontal 0.00%
+M5    vertical   13.35%
+M6    horizontal 18.90%
+M7    vertical   16.60%
+===== ========== ============
+
+With the 12 bumps of each net as ideal sources, the block's own static drop
+is 1.75% on VDD and 1.96% on VSS, against the limit of 3% for each rail.
+That limit is the block's share of the chip's budget, so the chip's own drop
+from its supply to the bumps adds to these figures.
 
 Test
 ----
 
 Every flop except those of the two reset synchronizers is a scan flop on one
-of 16 chains, ``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flop has only
-an inverting output, so a chain can invert its data. The run records give
-each chain's length and inversion. Set ``test_mode`` high for scan, which
-also bypasses the reset synchronizers and opens every clock gate while
-``scan_en`` is high.
+of 16 chains, ``scan_in[i]`` to ``scan_out[i]``. To shift, hold
+``test_mode`` and ``scan_en`` high and run both clocks at 100 MHz in phase.
+``test_mode`` bypasses the reset synchronizers, so each reset follows its
+pin, and it opens every clock gate. For capture, lower ``scan_en`` and keep
+``test_mode`` high. Hold both resets high in shift and capture. After test
+mode, reset the core before frames are sent again.
+
+Chains 0 to 13 are on ``clk`` alone. Chains 14 and 15 begin on ``clk`` and
+end on ``s_axi_aclk``, with one lockup latch between the two parts. ASAP7's
+scan flop has only an inverting output, so a chain with an odd number of
+flops inverts its data.
+
+========================= ====== ========= ===========================================
+chains                    length output    clock domains in chain order
+========================= ====== ========= ===========================================
+0 to 4, 6 to 9, 11 to 13  785    inverted  ``clk`` (785)
+5 and 10                  786    true      ``clk`` (786)
+14                        785    inverted  ``clk`` (768), lockup latch, ``s_axi_aclk`` (17)
+15                        786    true      ``clk`` (749), lockup latch, ``s_axi_aclk`` (37)
+========================= ====== ========= ===========================================
+
+``ldpc_decoder_scan.txt`` and ``.json`` in the hand-off views give every
+chain, and the JSON file every element in shift order.
 
 Hand-off views
 --------------
@@ -135,5 +205,15 @@ of each file gives the arrivals. Time each corner with its own SDC, Liberty
 and SPEF.
 
 The kit has one set of extraction rules, so the three SPEF files are the
-same. The memories have abstract, typical-only views in the kit, so every
-figure that depends on their timing or power is an estimate.
+same.
+
+Known limits
+------------
+
+The memories have abstract, typical-only views in the kit. Every figure that
+depends on their timing or power is therefore an estimate: the memory paths'
+slack at SS and FF, the memories' 50 ps hold requirement at every corner,
+their 18.9 mW of power and the static drop that it causes. One mutant of
+the RTL survives the testbench, a decoding context's flush flag kept
+through a reset, and the verification document gives the argument that it
+changes no output.

@@ -307,6 +307,13 @@ its own, with a plain overwrite on write and the read word held while the
 macro is not enabled. All macro timing rests on abstract, typical-only views,
 and figures that depend on it are estimates.
 
+The views ask for 50 ps of hold on every memory input at every corner, which
+a register's fast clock-to-output does not give when the memory is clocked
+with the registers. Each memory therefore has a clock buffer of its own, fed
+from higher in the core clock tree until its inputs meet hold, as long as
+their setup still holds at SS. The memories are clocked up to about 100 ps
+ahead of the registers' mean, which also gives their read paths more time.
+
 Clocks and resets
 -----------------
 
@@ -359,7 +366,11 @@ Register groups with an enable and eight or more bits are gated with the
 ``clock_gate`` wrapper, whose test enable is ``test_mode`` or ``scan_en``.
 A gated group with a reset has the synchronized reset in its gate's enable.
 Every flop except those of the reset synchronizers is replaced by a scan flop
-after the floorplan and stitched into one of 16 chains by location.
+after the floorplan and stitched into one of 16 chains by location. Once the
+clock trees are built, the chains are reordered so that neighbouring flops
+of a chain share a clock leaf buffer wherever they can. A link between two
+leaves needs delay cells to hold against the skew between them, and one
+within a leaf seldom does.
 
 While ``test_mode`` or ``scan_en`` is high, every clock gate is open, so
 every gated register loads at each edge of its clock whatever its enable. At

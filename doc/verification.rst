@@ -303,9 +303,11 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic, and it runs the bench on each of them. The draw depends only
 on the RTL, so it stays the same while only the bench changes, and the RTL
-of blank frames and of the synchronized resets gave a new draw. A mutant
-that changes only idle memory pins is set aside by rule and replaced by
-another.
+of blank frames and of the synchronized resets gave a new draw. The
+demapper lane's full-range table changed the RTL again, and the table gives
+the result on the RTL of release 1.0 (run 020), in which mutants 6 and 95
+are drawn as before. A mutant that changes only idle
+memory pins is set aside by rule and replaced by another.
 
 ============== ======= ======= ========= ========
 draw           drawn   caught  set aside survived

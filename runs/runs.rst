@@ -26,6 +26,9 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 015_  make signoff in a clean clone                +37.3     0         +10.6      0         0         17,737 (50%)      commit c2184f1
 016_  final, blank frames and synchronized resets  +61.0     0         +10.8      0         0         17,434 (49%)      RTL of 7e2fbe8
 017_  make signoff: ECO and whole sign-off, PASS   +61.0     0         +10.8      0         0         17,434 (49%)      commit 195787b
+018_  make signoff: rebuild with the die goal      +61.0     0         +10.8      0         0         17,434 (49%)      commit 918aa88
+019_  final, chains by leaf, earlier memories      +42.0     0         +13.3      0         0         16,968 (48%)      RTL of 7e2fbe8
+020_  make signoff: release layout, PASS           +49.5     0         +10.3      0         0         16,983 (48%)      commit 2b748c1
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -42,6 +45,9 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _015: 015-clean-signoff.rst
 .. _016: 016-blank-frames-resets.rst
 .. _017: 017-make-signoff.rst
+.. _018: 018-baseline-rebuild.rst
+.. _019: 019-hold-at-cause.rst
+.. _020: 020-release-signoff.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -57,6 +63,13 @@ the tree recovered. It has 61,848 instances after global routing, of which 6,445
 clock tree and 1,806 at global routing, and 7.1% of its logic cells are SLVT. Global routing left 43 gcell
 edges over their adjusted capacity, all with free tracks.
 
-Run 016 is the current layout. It was synthesized from the RTL of commit 7e2fbe8 (blank frames for dropped
-frames, reset pins synchronized in both directions) with the 30 ps clock pin skew in the constraints, in the
-die outline of the runs before it, and its figures in the table are those of the whole sign-off of run 017.
+Run 016 was synthesized from the RTL of commit 7e2fbe8 (blank frames for dropped frames, reset pins
+synchronized in both directions) with the 30 ps clock pin skew in the constraints, in the die outline of the
+runs before it, and its figures in the table are those of the whole sign-off of run 017. Run 018 rebuilt it
+from an empty build folder with the same figures.
+
+Run 020 is the current layout, the one that release 1.0 hands off. It was synthesized from the RTL of commit
+fc14470 (each demapper lane's table sized to its index) and laid out with the clock tree stage of run 019,
+which reorders the scan chains by leaf and clocks the memories earlier. Run 019's figures in the table are
+those of ``signoff run --only slack,electrical,parasitics,clocks``, and run 020's those of its whole
+sign-off.

@@ -1,16 +1,16 @@
 name,figure,value
 ldpc_decoder,bench_frame_interval_cycles,1302
 ldpc_decoder,bench_latency_cycles,2499
-ldpc_decoder,cell_area_um2,9103.02
+ldpc_decoder,cell_area_um2,8651.44
 ldpc_decoder,core_area_um2,35677.5
 ldpc_decoder,die_area_um2,37372.8
 ldpc_decoder,excepted_endpoints,4
 ldpc_decoder,exceptions,10
-ldpc_decoder,hold_slack_ns,0.01077
+ldpc_decoder,hold_slack_ns,0.010324
 ldpc_decoder,max_delays_ns,2.727
 ldpc_decoder,period_ns,0.909
-ldpc_decoder,power_mw,47.3293
-ldpc_decoder,setup_slack_ns,0.061022
-ldpc_decoder,synth_cells,44510
+ldpc_decoder,power_mw,46.9761
+ldpc_decoder,setup_slack_ns,0.049522
+ldpc_decoder,synth_cells,45827
 ldpc_decoder,timed_endpoints,53672
-ldpc_decoder,wire_length_um,456615
+ldpc_decoder,wire_length_um,457962
