@@ -29,6 +29,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 018_  make signoff: rebuild with the die goal      +61.0     0         +10.8      0         0         17,434 (49%)      commit 918aa88
 019_  final, chains by leaf, earlier memories      +42.0     0         +13.3      0         0         16,968 (48%)      RTL of 7e2fbe8
 020_  make signoff: release layout, PASS           +49.5     0         +10.3      0         0         16,983 (48%)      commit 2b748c1
+021_  make signoff in a clean clone, release 1.0   +49.5     0         +10.3      0         0         16,983 (48%)      commit 39e90ff
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -48,6 +49,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _018: 018-baseline-rebuild.rst
 .. _019: 019-hold-at-cause.rst
 .. _020: 020-release-signoff.rst
+.. _021: 021-release-clean-checkout.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
