@@ -27,9 +27,9 @@ port               dir   width  clock      function
 ``s_axi_aresetn``  in    1      async      AXI reset, active low
 ``s_axi_aw*``      both         s_axi_aclk ``awaddr[7:0]``, ``awvalid``, ``awready``
 ``s_axi_w*``       both         s_axi_aclk ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``
-``s_axi_b*``       both         s_axi_aclk ``bresp[1:0]``, ``bvalid``, ``bready``
+``s_axi_b*``       both         s_axi_aclk ``bresp[1:0]`` (OKAY or, from release 1.1, SLVERR), ``bvalid``, ``bready``
 ``s_axi_ar*``      both         s_axi_aclk ``araddr[7:0]``, ``arvalid``, ``arready``
-``s_axi_r*``       both         s_axi_aclk ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``
+``s_axi_r*``       both         s_axi_aclk ``rdata[31:0]``, ``rresp[1:0]`` (OKAY or, from release 1.1, SLVERR), ``rvalid``, ``rready``
 ``scan_en``        in    1                 scan shift enable, opens every clock gate, 0 in functional mode
 ``test_mode``      in    1                 test mode, bypasses the reset synchronizers and opens every clock gate, 0 in functional mode
 ``scan_in``        in    16                scan chain inputs
@@ -80,9 +80,17 @@ stop shortens both.
 Register map
 ------------
 
-Offsets are byte addresses. Every access is 32 bits wide and gets an OKAY
-response. Reads of unlisted offsets return zero and writes to them and to
-read-only registers are ignored.
+Offsets are byte addresses, and an access matches a register only when all
+eight address bits equal its offset. Every access is 32 bits wide. A write
+to CONFIG and a read of a listed offset get an OKAY response (``2'b00``).
+
+From release 1.1, a write to any other offset, the read-only counters
+included, gets a SLVERR response (``2'b10``) on ``s_axi_bresp`` and changes
+nothing. A read of an unlisted offset gets SLVERR on ``s_axi_rresp`` with
+``s_axi_rdata`` zero. The chip's register fabric can then report an access
+to a wrong address as a bus fault. In release 1.0 every access gets OKAY,
+reads of unlisted offsets return zero, and writes to them and to read-only
+registers are ignored.
 
 ====== ================ ====== ============ ====================================================
 offset name             access reset        fields
@@ -114,6 +122,13 @@ A read address is accepted when ``arready`` is high, and the data follows one
 cycle later. A new read address is not accepted until the data has been
 taken.
 
+``s_axi_bresp`` is valid with ``s_axi_bvalid`` and ``s_axi_rresp`` with
+``s_axi_rvalid``. Each response is decided by the address of its own access,
+at the edge where the write takes effect or where the read address is
+accepted, so responses change neither the order of the channels nor their
+timing (release 1.1). An erroneous write and a read of CONFIG at the same
+edge leave CONFIG unchanged, and the read gets OKAY.
+
 When a read and a write of CONFIG take effect at the same edge, the read
 returns the value from before the write. Reads of a counter return its value
 at the edge where the read address is accepted.
@@ -139,11 +154,12 @@ taken there has been delivered.
 reset              effect
 ================== ================================================================================
 core alone         every frame held is lost (up to four), and a frame being sent stops without ``dec_last``; counters clear, CONFIG keeps its value; the first beat accepted after the release starts a frame. The sender must restart its dealing and collecting order
-AXI alone          CONFIG returns to its reset value and an access in progress is dropped; decoding goes on
+AXI alone          CONFIG returns to its reset value and an access in progress is dropped; decoding goes on. From release 1.1 the first access after the release gets the response of its own address
 ================== ================================================================================
 
-Reads of the counters during a core reset return zero. Every port accepts a
-transfer in the first cycle after its reset ends.
+Reads of the counters during a core reset return zero with OKAY, and a core
+reset changes no response. Every port accepts a transfer in the first cycle
+after its reset ends.
 
 Test mode
 ---------

@@ -324,6 +324,13 @@ timed together, and no signal between them needs a synchronizer.
 Configuration registers live in the AXI domain and are taken by the core at
 the start of each frame. Counters live in the core domain.
 
+From release 1.1 the AXI slave answers a write to any offset but CONFIG, and
+a read of an unlisted offset, with SLVERR, as the interface description's
+register map states. Two registers of the AXI domain hold the write and the
+read response. Each is cleared by the AXI reset and loaded at the edge where
+its access takes effect, so the response is known from the first access
+after a reset and comes with the same timing as in release 1.0.
+
 The rising edges of ``s_axi_aclk`` may reach the block's pin up to 30 ps
 before or after the matching edges of ``clk``. The constraints add these
 30 ps to the setup and the hold uncertainty of every path between the two
