@@ -48,12 +48,20 @@ supplies        top    M7      2     ``VDD`` and ``VSS``, each on its 36 vertica
 Routing over the block
 ----------------------
 
-Nothing of the block lies above M7, and the chip may route over it on M8
-and above without limit. The block's signal routes use every layer from M2
-to M7 and its supply straps take part of M5, M6 and M7, and the LEF abstract
-gives their shapes as obstructions. The block leaves no channel for chip
-wiring on those layers, so route chip nets around the block below M8, and
-reach its pins from outside the outline on their own layers.
+The block's grid and pins end at M7, which is the top metal layer of the
+chip. The only layer above it is the package's redistribution layer with its
+bumps, and the block's M7 and M6 straps are laid out for the bump lattice
+given in Outline and placement.
+
+The block's signal routes use every layer from M2 to M7 and its supply straps
+take part of M5, M6 and M7. The LEF abstract gives their shapes as
+obstructions and leaves no channel between them, so the chip must place no
+cells and route no wires over the block on M1 to M7. Route chip nets around
+the block and reach its pins from outside the outline on their own layers.
+
+The lattice points over the block are its 24 supply bumps, 12 for VDD and 12
+for VSS. A via from the redistribution layer may land on the block only where
+it joins one of these bumps to the crossing of its own net's straps.
 
 Clocks
 ------
