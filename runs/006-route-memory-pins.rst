@@ -1,13 +1,10 @@
 006: Detailed route stopped at the message memory pins
 ======================================================
 
-The first detailed route stopped before its first iteration:
-
-.. code-block:: text
-
-   [ERROR DRT-0073] No access point for u_msg_mem.gen_bank\[0\].u_west.u_macro/rd_out[0] (fakeram7_64x256).
-   2084 pins have none (...). 2084 pins of blocks lie on no track of their layer (place_macro puts them on
-   tracks), or fixed metal shuts them in.
+The first detailed route stopped before its first iteration with error DRT-0073. The router found no access
+point for 2,084 macro pins, the first of them ``rd_out[0]`` of ``u_msg_mem.gen_bank[0].u_west.u_macro``
+(fakeram7_64x256), and gave as likely causes pins that lie on no track of their layer or are shut in by fixed
+metal. The tools' log excerpts give the message.
 
 Diagnosis
 ---------

@@ -1,14 +1,11 @@
 007: Router markers at the check state memory pins
 ==================================================
 
-With all pins on tracks the router closed everywhere but at the pin edges of the fakeregfile_128x64 macros,
-where it stopped with markers that no later iteration removed:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 576 violations are left after 4 rounds; this layout does not close.
-   Violations left: 288 Metal Spacing on M4, 128 Lef58SpacingEndOfLine on M4, 57 Lef58EolKeepOut on M4, ...
-     32 at ( 120.69 27.46 ) - ( 120.79 28.78 ): pins or wires hemmed in by obstructions or supply wires
+With all pins on tracks the router closed everywhere but at the pin edges of the fakeregfile_128x64 macros.
+There 576 markers were left after four rounds, and no later iteration removed them. Most were on M4: 288 metal
+spacing, 128 end-of-line spacing and 57 end-of-line keep-out markers. The router described one group of 32
+markers at (120.69, 27.46 um) as pins or wires hemmed in by obstructions or supply wires. The tools' log
+excerpts give the message.
 
 Every marker paired a signal pin of one memory with that memory's own M4 supply pins (VDD or VSS), and all lay
 on the pin edge of one or two macros. Which macros failed changed with their x alone.
