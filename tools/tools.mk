@@ -3,8 +3,9 @@ TOOL_THREADS ?= 8
 
 # Synthesize with gatesyn
 # The script takes the platform folder, the SDC, the output folder, the top and the RTL files as its words.
+SYNTH_WORK = $(FLOW_WORK)/synth
 SYNTHESIZE = TOOL_THREADS=$(TOOL_THREADS) RTL_INCLUDE_DIRS="$(RTL_INCLUDES)" \
-    gatesyn --run-record $(FLOW_WORK)/synth/run.json tools/synth.tcl
+    gatesyn --run-record $(SYNTH_WORK)/run.json tools/synth.tcl
 
 # Run layout scripts in laypnr
 PNR_EXE := $(shell which laypnr)
