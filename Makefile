@@ -28,9 +28,11 @@ SHIFT_WORK = build/shift
 VIEWS = build/views
 LIMITS = signoff/ldpc_decoder.limits.toml
 
+include flow/functional_eco.mk
+
 .PHONY: ir-final test model-test mutants coverage placement place-checks equiv equiv-synth equiv-place equiv-fault early \
     scan-shift check-faults layout-faults shift-faults signoff scan-shift-final final-checks bench-figures views \
-    views-timing
+    views-timing views-compare views-compare-fault
 
 # Give sign-off the memories' timing views without the kit's placeholder power
 MACRO_VIEWS = $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram_256x64,build/macro_views/$(macro).lib)
@@ -40,9 +42,11 @@ $(MACRO_VIEWS) &: scripts/macro_power_views.py
 
 # Run what CI runs
 # The steps run one after another. A step that needs an earlier one is skipped when that one failed.
-CI_STEPS = model-test demap-unit bench placement place equiv-place early check-floorplan scan-shift check-faults mutants coverage
+# Release 1.1's bench, mutants and coverage run on the patched copy of the RTL and bench.
+CI_STEPS = model-test demap-unit bench placement place equiv-place early check-floorplan scan-shift check-faults mutants \
+    coverage eco-bench eco-mutants eco-coverage
 CI_PLACED = place equiv-place early check-floorplan scan-shift check-faults
-CI_NEEDS = mutants:bench coverage:bench $(addsuffix :placement,$(CI_PLACED))
+CI_NEEDS = mutants:bench coverage:bench eco-mutants:eco-bench eco-coverage:eco-bench $(addsuffix :placement,$(CI_PLACED))
 test:
 	@mkdir -p build
 	python3 scripts/run_steps.py $(CI_STEPS) --needs $(CI_NEEDS) --record build/test_steps.tsv
@@ -55,6 +59,7 @@ model-test:
 	python3 tests/test_check_bench_figures.py
 	python3 tests/test_final_checks.py
 	python3 tests/test_macro_power_views.py
+	python3 tests/test_check_tests_first.py
 
 # Run the bench and mutants through sign-off
 # Each partial run writes to a folder of its own, since a run empties its folder first. Sign-off reads the
@@ -146,7 +151,8 @@ shift-faults: $(NETLISTS)/3_place.v $(FLOW_RESULTS)/3_place.odb
 
 # Rebuild to GDS, mend by ECO and sign off
 # The ECO reads sign-off's own parasitics of the routed design, so a parasitics-only run on 6_final comes
-# first. The whole run then judges the ECO's database, and the project's own checks follow it.
+# first. The whole run then judges the ECO's database, and the project's own checks follow it. Release 1.1's
+# functional ECO then starts from that signed-off database and is signed off in turn (flow/functional_eco.mk).
 SIGNOFF_PARASITICS ?= build/signoff_full/parasitics
 SIGNOFF_FULL = $(patsubst %/parasitics,%,$(SIGNOFF_PARASITICS))
 FINAL_STAGE ?= 7_eco
@@ -156,7 +162,8 @@ signoff: platform
 	$(MAKE) --no-print-directory eco
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT); status=$$?; \
 	python3 scripts/run_steps.py scan-shift-final bench-xcheck final-checks check-floorplan bench-figures ir-final \
-	    --record build/signoff_steps.tsv && exit $$status
+	    --record build/signoff_steps.tsv || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 # Estimate the static drop with the specification's memory power
 # It cross-checks sign-off's ir item with the router's own grid analysis.
@@ -184,14 +191,19 @@ bench-figures: bench-verilator
 # delays into each view. The views read an SDC without driving cells, which would count into every arc.
 # Every view is timed on sign-off's own parasitics, which go out with it. Each mode's SDC gets a numeric form
 # for each corner, with the port budgets counted from that corner's mean clock arrival, as sign-off counts them.
+# The release 1.1 views come from the ECO's database with the same recipe (make eco-views).
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_DB = $(FLOW_RESULTS)/$(FINAL_STAGE).odb
+VIEW_RESULTS = $(FLOW_RESULTS)
+VIEW_STAGE = $(FINAL_STAGE)
+VIEW_DB = $(VIEW_RESULTS)/$(VIEW_STAGE).odb
 VIEW_PARASITICS = $(SIGNOFF_OUT)/parasitics
+VIEW_REPORT = $(SIGNOFF_OUT)/report.json
+VIEW_CHAINS = $(FLOW_RESULTS)/scan_chains.tsv
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_LEFS = $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 RUN ?= unrecorded
-views: $(VIEW_DB) $(FLOW_RESULTS)/$(FINAL_STAGE).def $(FLOW_RESULTS)/$(FINAL_STAGE).gds \
+views: $(VIEW_DB) $(VIEW_RESULTS)/$(VIEW_STAGE).def $(VIEW_RESULTS)/$(VIEW_STAGE).gds \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/$(corner).spef) scripts/write_views.tcl \
         scripts/write_numeric_sdc.tcl scripts/finish_abstract_lef.py scripts/write_scan_description.py \
         scripts/write_manifest.py
@@ -210,28 +222,29 @@ views: $(VIEW_DB) $(FLOW_RESULTS)/$(FINAL_STAGE).def $(FLOW_RESULTS)/$(FINAL_STA
 	  done; \
 	done
 	for corner in $(VIEW_CORNERS); do \
-	  grep -v set_driving_cell $(VIEWS)/ldpc_decoder_func_$$corner.sdc > $(VIEW_LOGS)/views_input_$$corner.sdc; \
+	  { grep -v set_driving_cell $(VIEWS)/ldpc_decoder_func_$$corner.sdc; \
+	    echo 'set_false_path -from [get_ports {rst_n s_axi_aresetn}]'; } > $(VIEW_LOGS)/views_input_$$corner.sdc; \
 	  FLOW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_LOGS)/views_input_$$corner.sdc VIEW_CORNER=$$corner \
 	    VIEW_SPEF=$(VIEWS)/ldpc_decoder_$$corner.spef VIEW_RAW_LEF=$(VIEW_LOGS)/ldpc_decoder_raw.lef \
 	    VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
 	    $(LAYOUT_TCL) scripts/write_views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/finish_abstract_lef.py $(VIEW_LOGS)/ldpc_decoder_raw.lef --def $(FLOW_RESULTS)/$(FINAL_STAGE).def \
+	python3 scripts/finish_abstract_lef.py $(VIEW_LOGS)/ldpc_decoder_raw.lef --def $(VIEW_RESULTS)/$(VIEW_STAGE).def \
 	    --out $(VIEWS)/ldpc_decoder.lef
-	cp $(FLOW_RESULTS)/$(FINAL_STAGE).gds $(VIEWS)/ldpc_decoder.gds
+	cp $(VIEW_RESULTS)/$(VIEW_STAGE).gds $(VIEWS)/ldpc_decoder.gds
 	$(PYTHON_EXE) scripts/check_gds_stack.py $(VIEWS)/ldpc_decoder.gds
 	python3 scripts/write_scan_description.py $(VIEWS)/ldpc_decoder.v --lef $(VIEW_LEFS) \
-	    --shift-sdc constraints/shift.sdc --record $(FLOW_RESULTS)/scan_chains.tsv \
+	    --shift-sdc constraints/shift.sdc --record $(VIEW_CHAINS) \
 	    --json $(VIEWS)/ldpc_decoder_scan.json --table $(VIEWS)/ldpc_decoder_scan.txt
-	python3 scripts/write_manifest.py $(VIEWS) --stage $(FINAL_STAGE) --run $(RUN) --skip 'logs/*' \
-	    --source '*.gds=$(FLOW_RESULTS)/$(FINAL_STAGE).gds' \
+	python3 scripts/write_manifest.py $(VIEWS) --stage $(VIEW_STAGE) --run $(RUN) --skip 'logs/*' \
+	    --source '*.gds=$(VIEW_RESULTS)/$(VIEW_STAGE).gds' \
 	    --source '*.spef=$(VIEW_PARASITICS)' \
 	    --source '*_func_*.sdc=constraints/func.sdc $(VIEW_DB) $(VIEW_PARASITICS)' \
 	    --source '*_shift_*.sdc=constraints/shift.sdc $(VIEW_DB) $(VIEW_PARASITICS)' \
 	    --source '*.lib=$(VIEW_DB) constraints/func.sdc $(VIEW_PARASITICS)' \
-	    --source '*.lef=$(VIEW_DB) $(FLOW_RESULTS)/$(FINAL_STAGE).def' \
-	    --source '*_scan.*=$(VIEW_DB) constraints/shift.sdc $(FLOW_RESULTS)/scan_chains.tsv' \
+	    --source '*.lef=$(VIEW_DB) $(VIEW_RESULTS)/$(VIEW_STAGE).def' \
+	    --source '*_scan.*=$(VIEW_DB) constraints/shift.sdc $(VIEW_CHAINS)' \
 	    --source '*.v=$(VIEW_DB)'
 	ls -l $(VIEWS)
 
@@ -245,6 +258,36 @@ views-timing:
 	    || { tail -n 20 $(VIEW_LOGS)/time_func_$$corner.log; exit 1; }; \
 	  grep '^time_views:' $(VIEW_LOGS)/time_func_$$corner.log; \
 	done
-	python3 -c 'import json; f = json.load(open("$(SIGNOFF_OUT)/report.json"))["figures"]; \
+	python3 -c 'import json; f = json.load(open("$(VIEW_REPORT)"))["figures"]; \
 	    [print("sign-off: %s setup %.3f ps hold %.3f ps" % (c, 1000 * f["setup_slack_func_%s_ns" % c], \
 	     1000 * f["hold_slack_func_%s_ns" % c])) for c in "$(VIEW_CORNERS)".split()]'
+
+# Compare the views with the block's own timing
+# Each corner's netlist is timed in a session of its own, on the SDC and parasitics that its view was written
+# from. The reset pins have no arcs in the views, since both are asynchronous and enter their synchronizers.
+COMPARE_CORNERS = SS FF
+COMPARE_WORK = $(VIEWS)/compare
+COMPARE_PINS = sym_data[0] sym_data[31] sym_valid sym_last dec_ready s_axi_awaddr[0] s_axi_wdata[0] \
+    s_axi_awvalid s_axi_rready sym_ready dec_data[0] dec_data[63] dec_valid dec_last dec_fail s_axi_awready \
+    s_axi_rdata[0] s_axi_bvalid s_axi_rvalid $(COMPARE_MORE_PINS) clk s_axi_aclk
+views-compare: TOOL_THREADS = 4
+views-compare: scripts/compare_views.tcl scripts/compare_views.py
+	mkdir -p $(COMPARE_WORK)
+	for corner in $(COMPARE_CORNERS); do \
+	  rm -f $(COMPARE_WORK)/netlist_$$corner.tsv; \
+	  FLOW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_LOGS)/views_input_$$corner.sdc VIEW_CORNER=$$corner \
+	    VIEW_SPEF=$(VIEWS)/ldpc_decoder_$$corner.spef COMPARE_OUT=$(COMPARE_WORK)/netlist_$$corner.tsv \
+	    COMPARE_PINS='$(foreach pin,$(COMPARE_PINS),$(firstword $(subst :, ,$(pin))))' PLATFORM_DIR=$(PLATFORM_COPY) \
+	    $(LAYOUT_TCL) scripts/compare_views.tcl > $(COMPARE_WORK)/netlist_$$corner.log 2>&1 \
+	    || { tail -n 20 $(COMPARE_WORK)/netlist_$$corner.log; exit 1; }; \
+	  grep '^compare_views:' $(COMPARE_WORK)/netlist_$$corner.log; \
+	done
+	python3 scripts/compare_views.py --table $(COMPARE_WORK)/table.tsv \
+	    $(foreach corner,$(COMPARE_CORNERS),--view $(corner)=$(VIEWS)/ldpc_decoder_$(corner).lib \
+	      --netlist $(corner)=$(COMPARE_WORK)/netlist_$(corner).tsv) \
+	    $(foreach pin,$(COMPARE_PINS),'$(pin)')
+
+# See the comparison fail on a scaled table, a pin without arcs, an arc without a path and absent figures
+views-compare-fault: tests/test_compare_views.py
+	COMPARE_VIEW=$(VIEWS)/ldpc_decoder_SS.lib COMPARE_NETLIST=$(COMPARE_WORK)/netlist_SS.tsv COMPARE_CORNER=SS \
+	    python3 tests/test_compare_views.py

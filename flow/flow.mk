@@ -98,15 +98,16 @@ signoff/power_sources.toml: $(FLOW_RESULTS)/6_final.def scripts/power_sources.py
 # The estimate feeds the grid at the bump lattice's points and takes each instance's power from a sign-off power
 # run, with each memory at the power that the specification assumes in place of its Liberty placeholder. Set
 # IR_MACRO_POWER=added to add the assumption to the placeholder instead, as sign-off does.
+IR_RESULTS ?= $(FLOW_RESULTS)
 IR_STAGE ?= 3_place
 IR_POWER ?= build/signoff_full/power/instances.tsv
 IR_MACRO_POWER ?= assumed
 IR_WORK = $(FLOW_WORK)/ir/$(IR_STAGE)_$(IR_MACRO_POWER)
 
-ir-estimate: $(FLOW_RESULTS)/$(IR_STAGE).def $(FLOW_RESULTS)/$(IR_STAGE).odb scripts/ir_estimate.tcl scripts/power_sources.py
+ir-estimate: $(IR_RESULTS)/$(IR_STAGE).def $(IR_RESULTS)/$(IR_STAGE).odb scripts/ir_estimate.tcl scripts/power_sources.py
 	mkdir -p $(IR_WORK)
 	python3 scripts/power_sources.py $< $(IR_WORK)/power_sources.toml
-	IR_DB=$(FLOW_RESULTS)/$(IR_STAGE).odb IR_SOURCES=$(IR_WORK)/power_sources.toml IR_POWER=$(IR_POWER) \
+	IR_DB=$(IR_RESULTS)/$(IR_STAGE).odb IR_SOURCES=$(IR_WORK)/power_sources.toml IR_POWER=$(IR_POWER) \
 	    IR_MACRO_POWER=$(IR_MACRO_POWER) IR_OUT=$(IR_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
 	    $(LAYOUT_TCL) scripts/ir_estimate.tcl > $(IR_WORK)/ir_estimate.log; status=$$?; \
 	    grep '^ir_estimate:' $(IR_WORK)/ir_estimate.log || tail -n 20 $(IR_WORK)/ir_estimate.log; exit $$status

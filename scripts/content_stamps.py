@@ -8,7 +8,7 @@ import subprocess
 import sys
 import time
 
-SOURCE_FOLDERS = ("constraints", "flow", "model", "rtl", "scripts", "signoff", "sim", "tb", "tests", "tools")
+SOURCE_FOLDERS = ("constraints", "eco", "flow", "model", "rtl", "scripts", "signoff", "sim", "tb", "tests", "tools")
 SOURCE_FILES = ("Makefile", "design.json")
 
 
