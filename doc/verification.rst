@@ -425,12 +425,61 @@ so the frames that the ``order`` run counts as overtaken come from the
 bench's estimate of the schedule, and only the output order itself is
 checked on the block.
 
-The counters do not reach their wrap at 2^32. Unaligned AXI addresses are
-not used. ``scan_en`` is held at 0, and ``test_mode`` is high only for the
+The counters do not reach their wrap at 2^32. The release 1.0 bench uses
+no unaligned AXI address, and the release 1.1 bench reads a few as unlisted
+offsets. ``scan_en`` is held at 0, and ``test_mode`` is high only for the
 one edge in ``reset_core``, which shows at the ports the test enables of the
 three frame counters' gates, the output and spare registers' gates and the
 four gates of the even columns' uncoded bits. The test enables of the other
 gates and the scan chains are left to the scan shift simulation.
+
+Release 1.1 bench
+-----------------
+
+Release 1.1 answers SLVERR to a write to any offset but CONFIG and to a read
+outside the register map. Its bench is ``eco/tb.patch``, which ``make
+eco-source`` applies with ``eco/rtl.patch`` to a copy of the sources in
+``build/eco/source``. The release 1.0 bench in ``tb/`` stays as it is.
+
+The patch checks every response in every run. Whenever ``s_axi_bvalid`` or
+``s_axi_rvalid`` is high, the bench compares the response with the one that
+the address of that access predicts. It also checks the read data of CONFIG
+against a copy of CONFIG kept from the writes seen before that edge, and the
+data of unlisted reads and of counter reads during a core reset against
+zero. Each run reports how many responses it checked and fails if there
+were none.
+
+================== ===================================================================================
+run                release 1.1 cases
+================== ===================================================================================
+``axi``            writes to the four counters, to unlisted offsets, to all 63 offsets but CONFIG with the address first, and to the eight offsets one address bit away from CONFIG in all three channel orders, each with SLVERR and CONFIG and the counters read back unchanged; reads of unlisted offsets (0x01, 0x03, 0xFC, 0xFF and every offset one address bit away from a register) at reset and after traffic, each right after a read of its register; a refused write and a read of CONFIG at one edge, four times, the write with SLVERR and the read with OKAY and the old value
+``reset_axi``      three AXI resets, each with a write and a read just before it and a write and a read in the first cycle after it, whose responses differ from the ones before the reset (SLVERR write, OKAY read; OKAY write, SLVERR read; SLVERR write, OKAY counter read)
+``reset_core``     a refused write, an unlisted read and a CONFIG write during a core reset, each access kind in the first AXI cycle after two core releases, and a counter read at the AXI edge just after a core reset that starts between two AXI edges
+================== ===================================================================================
+
+``make eco-tests-first`` applies the bench patch alone to a copy of release
+1.0 and runs the bench in Verilator. The three runs above must fail there
+with a response error, and the other nine must pass. They fail first with
+``read of 0x04: rresp 00, expected 10`` (``axi``), ``write to 0x40: bresp
+00, expected 10`` (``reset_axi``) and ``write to 0x10: bresp 00, expected
+10`` (``reset_core``). With the error limit raised, the new checks fired
+435, 10 and 8 times. On the patched RTL every run passes in Verilator and in
+the four-state simulator, and the four-state check passes.
+
+On the patched RTL sign-off's mutants catch 30 of 30 and 19 of 20, with
+mutant 95 the only survivor, and coverage is 100% of 833 lines and 387
+branches. Both mutants drawn in ``axi_regs`` (read address bit 5 stuck, and
+the write target stuck at CONFIG) were caught. Of ten hand-made faults in
+the patched RTL the bench caught nine, among them a response decided from
+the held instead of the live address, bit 7 left out of the read decode,
+non-zero data on an error read, a refused write that still changes CONFIG
+and SLVERR on reads during a core reset. It did not catch a write response
+register that loads at every edge instead of only where a write takes
+effect, which no port can show: while ``bvalid`` is high no write address
+is accepted, so the register reloads the same answer. The last
+``reset_core`` case was added because a copy of the RTL without the zeroing
+of counter reads during a core reset passed the bench without it, a gap
+that release 1.0's bench also had.
 
 Demapper lane unit run
 ----------------------
