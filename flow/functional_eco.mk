@@ -82,7 +82,7 @@ ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
 ECO_SIGNOFF_OUT = build/signoff/ldpc_decoder_eco
 
 .PHONY: eco-bench eco-mutants eco-coverage eco-signoff eco-equiv eco-scan-shift eco-xcheck eco-final-checks \
-    eco-check-floorplan eco-bench-figures eco-ir eco-views eco-views-timing eco-views-compare eco-tests-first
+    eco-check-floorplan eco-bench-figures eco-ir eco-views eco-views-timing eco-views-compare eco-tests-first eco-images
 
 eco-bench: platform $(ECO_SOURCE)/applied
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_SIGNOFF_OUT).bench
@@ -164,3 +164,11 @@ eco-views-timing:
 
 eco-views-compare:
 	$(MAKE) --no-print-directory views-compare $(ECO_VIEW_SETTINGS)
+
+# Draw the ECO's cells in the released layout
+# doc/images/eco.png is a committed copy of this target's output.
+eco-images: $(PICTURES)/eco.png
+
+$(PICTURES)/eco.png: $(ECO_STAGE).def scripts/render_eco.py scripts/render_units.py scripts/render_layout.py
+	mkdir -p $(PICTURES)
+	$(PYTHON_EXE) scripts/render_eco.py $< $@ --summary $(ECO_STAGE).summary.tsv --width 900 --lef $(PICTURE_LEFS)
