@@ -4,7 +4,7 @@ ECO_SOURCE = $(ECO_WORK)/source
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_SYNTH = $(ECO_WORK)/synth
-ECO_RESULTS = $(ECO_WORK)/results
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/ldpc_decoder/release_1_1
 ECO_BASE = $(FLOW_RESULTS)/7_eco
 
 .PHONY: eco-source eco-synth eco-patch eco-layout

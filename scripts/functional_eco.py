@@ -409,15 +409,13 @@ def main():
     components, port_places = read_places(args.base_def)
 
     # Index the base nets by function
+    # Only nets driven by cells are indexed, so that the patch reaches an input port through its buffer.
     print("functional_eco: simulating the base netlist")
     by_value = {}
     for net in list(base_signatures.driver):
         if net.startswith("1'b") or base_signatures.support(net) is None:
             continue
         by_value.setdefault(base_signatures.value(net), []).append(net)
-    for port, direction in base.ports.items():
-        if direction == "input":
-            by_value.setdefault(base_signatures.value(port), []).append(port)
 
     # Find the endpoints that changed
     # An endpoint is a register, clock gate or macro input pin, or an output port. It changed when its function

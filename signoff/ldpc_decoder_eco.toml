@@ -7,8 +7,8 @@ related_clocks = [["clk", "s_axi_aclk"]]
 # The patched RTL's synthesis, and the functional ECO's layout on the release 1.0 database
 [files]
 synth = "build/eco/synth/ldpc_decoder.v"
-def = "build/eco/results/8_eco.def"
-gds = "build/eco/results/8_eco.gds"
+def = "build/flow/results/asap7/ldpc_decoder/release_1_1/8_eco.def"
+gds = "build/flow/results/asap7/ldpc_decoder/release_1_1/8_eco.gds"
 
 [frozen]
 start = "build/flow/results/asap7/ldpc_decoder/base/7_eco.def"
