@@ -6,8 +6,11 @@ M1 to M7. The chip carries 32 copies, four for each port of the octal PHY,
 and each copy takes one frame every 1,408 cycles of its 1.1 GHz core clock.
 This page lists what you need to place, connect, power, time and test the
 block at the chip level. Ports, registers and frame formats are in the
-interface description. Unless a figure names another run, it comes from run
-020, whose database release 1.0 hands off.
+interface description. Release 1.1 hands off the database of run 023, which
+is release 1.0's database (run 020) with the SLVERR responses added by a
+functional ECO of 18 cells beside the AXI registers. No released cell moved
+or changed size, and every figure on this page holds for both releases
+unless it names one of them.
 
 Outline and placement
 ---------------------
@@ -127,8 +130,8 @@ other ports     50% of their period    resets bounded only by their synchronizer
 Power
 -----
 
-The block draws 47.0 mW at TT on the workload, of which the ten
-memories take 18.9 mW, the specification's figure for them, since the
+The block draws 47.0 mW at TT on the workload in both releases (46.98 mW
+in runs 020 and 023), of which the ten memories take 18.9 mW, the specification's figure for them, since the
 kit's memory views carry only a placeholder. Every supply current returns
 through VSS, so both rails carry the same 67 mA at 0.7 V.
 
@@ -172,8 +175,14 @@ chains                    length output    clock domains in chain order
 0 to 4, 6 to 9, 11 to 13  785    inverted  ``clk`` (785)
 5 and 10                  786    true      ``clk`` (786)
 14                        785    inverted  ``clk`` (768), lockup latch, ``s_axi_aclk`` (17)
-15                        786    true      ``clk`` (749), lockup latch, ``s_axi_aclk`` (37)
+15                        788    true      ``clk`` (749), lockup latch, ``s_axi_aclk`` (39)
 ========================= ====== ========= ===========================================
+
+Release 1.1 adds the two response registers to chain 15, between
+``u_axi_regs.config_max_iter[2]`` and ``u_axi_regs.s_axi_rdata[2]``, so the
+chain grows from 786 to 788 flops and stays true. In release 1.0 chain 15
+has 786 flops, 37 of them on ``s_axi_aclk``. The other chains are the same
+in both releases.
 
 ``ldpc_decoder_scan.txt`` and ``.json`` in the hand-off views give every
 chain, and the JSON file every element in shift order.
@@ -181,10 +190,11 @@ chain, and the JSON file every element in shift order.
 Hand-off views
 --------------
 
-``make views`` writes the views of the signed-off database, the ECO stage,
-to ``build/views/``. Run it after ``make signoff``, and give the sign-off
-run's number as ``RUN`` (``make views RUN=nnn``) so that the manifest names
-it. Every view is timed on the parasitics that sign-off extracted, which go
+``make eco-views`` writes the views of release 1.1 from the functional
+ECO's signed-off database to ``build/eco/views/``, and ``make views`` those
+of release 1.0 to ``build/views/``. Run either after ``make signoff``, and
+give the sign-off run's number as ``RUN`` (``make eco-views RUN=nnn``) so
+that the manifest names it. Every view is timed on the parasitics that sign-off extracted, which go
 out with it, and each Liberty view comes from a layout session of its own.
 
 ============================== ==================================================================

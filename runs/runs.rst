@@ -30,6 +30,8 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 019_  final, chains by leaf, earlier memories      +42.0     0         +13.3      0         0         16,968 (48%)      RTL of 7e2fbe8
 020_  make signoff: release layout, PASS           +49.5     0         +10.3      0         0         16,983 (48%)      commit 2b748c1
 021_  make signoff in a clean clone, release 1.0   +49.5     0         +10.3      0         0         16,983 (48%)      commit 39e90ff
+022_  views of run 020 against its own timing      +49.5     0         +10.3      0         0         16,983 (48%)      commit 2b748c1
+023_  functional ECO of release 1.1, PASS          +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 81617eb
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -50,6 +52,8 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _019: 019-hold-at-cause.rst
 .. _020: 020-release-signoff.rst
 .. _021: 021-release-clean-checkout.rst
+.. _022: 022-view-comparison.rst
+.. _023: 023-release-1-1-eco.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -75,3 +79,7 @@ fc14470 (each demapper lane's table sized to its index) and laid out with the cl
 which reorders the scan chains by leaf and clocks the memories earlier. Run 019's figures in the table are
 those of ``signoff run --only slack,electrical,parasitics,clocks``, and run 020's those of its whole
 sign-off.
+
+Run 023 is release 1.1: run 020's database with the SLVERR responses laid in by the functional ECO stage, from
+the RTL of release 1.0 with ``eco/rtl.patch``. Its figures are those of its whole sign-off. Run 022 compared
+release 1.0's hand-off views with run 020's database and changed no layout.
