@@ -32,6 +32,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 021_  make signoff in a clean clone, release 1.0   +49.5     0         +10.3      0         0         16,983 (48%)      commit 39e90ff
 022_  views of run 020 against its own timing      +49.5     0         +10.3      0         0         16,983 (48%)      commit 2b748c1
 023_  functional ECO of release 1.1, PASS          +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 81617eb
+024_  make signoff in a clean clone, release 1.1   +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 33f0038
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -54,6 +55,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _021: 021-release-clean-checkout.rst
 .. _022: 022-view-comparison.rst
 .. _023: 023-release-1-1-eco.rst
+.. _024: 024-release-1-1-clean-checkout.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
