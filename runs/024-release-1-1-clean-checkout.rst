@@ -25,6 +25,11 @@ a kill meant for another sign-off run in the project's own checkout, whose comma
 exited 2 while its children, the ECO's sign-off and checks, went on and passed. The run was therefore repeated
 from a clean clone of the release commit (run 025).
 
+``make eco-views RUN=024`` in the same clone then wrote release 1.1's 18 hand-off views
+(``write_manifest: 18 views of 8_eco, run 024, commit 33f00384a6bc (clean)``). Its Liberty, LEF, SDC and scan
+files equal those written from run 023's database. ``make eco-views-compare`` there compared 184 arcs with no
+difference over 3 ps, and ``make eco-views-timing`` gave the figures of run 023's record.
+
 The lock check was not applicable in the clone, which has no locked limits beside it. In the project's own
 checkout ``signoff run signoff/ldpc_decoder_eco.toml --release`` on run 023's database ended SIGNOFF PASS with 30
 checks passed, the lock and record checks among them.
