@@ -265,7 +265,7 @@ views-timing:
 # Compare the views with the block's own timing
 # Each corner's netlist is timed in a session of its own, on the SDC and parasitics that its view was written
 # from. The reset pins have no arcs in the views, since both are asynchronous and enter their synchronizers.
-COMPARE_CORNERS = SS FF
+COMPARE_CORNERS = SS TT FF
 COMPARE_WORK = $(VIEWS)/compare
 COMPARE_PINS = sym_data[0] sym_data[31] sym_valid sym_last dec_ready s_axi_awaddr[0] s_axi_wdata[0] \
     s_axi_awvalid s_axi_rready sym_ready dec_data[0] dec_data[63] dec_valid dec_last dec_fail s_axi_awready \

@@ -229,7 +229,9 @@ The Liberty views' setup and hold arcs include the block's derates (1.05
 late, 0.95 early), while the clock-to-output and clock tree arcs do not
 (run 022). Derate the delay arcs at the top as you derate your own cells,
 and leave the setup and hold arcs as they are. Timed so, the views agree
-with the block's own timing within 1 ps at SS and FF. From release 1.1 the
+with the block's own timing within 1 ps at SS, TT and FF (runs 022 and
+025). Each corner's view is written in a session that loads that corner
+alone. From release 1.1 the
 views carry no arcs for ``rst_n`` and ``s_axi_aresetn``, because both are
 asynchronous and enter their own synchronizers. Their rules are under
 Resets, and the numeric SDC bounds their delay to the synchronizers.

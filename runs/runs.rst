@@ -33,6 +33,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 022_  views of run 020 against its own timing      +49.5     0         +10.3      0         0         16,983 (48%)      commit 2b748c1
 023_  functional ECO of release 1.1, PASS          +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 81617eb
 024_  make signoff in a clean clone, release 1.1   +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 33f0038
+025_  make signoff on a new machine, release 1.1   +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 95fa8ff
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -56,6 +57,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _022: 022-view-comparison.rst
 .. _023: 023-release-1-1-eco.rst
 .. _024: 024-release-1-1-clean-checkout.rst
+.. _025: 025-release-1-1-signoff.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
