@@ -36,6 +36,15 @@ The earlier machine's databases are gone, so the final DEFs could not be compare
 byte for byte. Their SHA-256 digests start with ``ad9943f158b98f32`` (release 1.0, ``base/6_final.def``) and
 ``170f600b8d4f00a2`` (release 1.1, ``release_1_1/8_eco.def``), for later runs to compare.
 
+The lock check is not applicable in a clone, which has no locked limits beside it. In the project's own
+checkout, ``signoff run --release`` on run 025's databases ended SIGNOFF PASS for both, with the lock and record
+checks among the passed ones:
+
+::
+
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Views
 -----
 

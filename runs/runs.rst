@@ -34,6 +34,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 023_  functional ECO of release 1.1, PASS          +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 81617eb
 024_  make signoff in a clean clone, release 1.1   +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 33f0038
 025_  make signoff on a new machine, release 1.1   +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 95fa8ff
+026_  make signoff of release 1.1's commit         +49.5     0         +10.1      n/a       0         16,984 (48%)      commit 952dce8
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -58,6 +59,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _023: 023-release-1-1-eco.rst
 .. _024: 024-release-1-1-clean-checkout.rst
 .. _025: 025-release-1-1-signoff.rst
+.. _026: 026-release-1-1-closing.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
