@@ -43,7 +43,20 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cap_slvt.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place_post.tcl
+
+# Spare cells
+# Cluster rows stand 21.6 um apart and clusters 43.2 um apart along a row, so the pattern reaches any point
+# within 21.6 um of a cluster's centre. A cluster's cells take free sites within 5 um of it, 1 um or more off
+# each macro halo and 3 um more off a memory's pin edge. Logic cells that the pattern leaves further than 27 um
+# from a whole cluster, 3 um inside the specification's 30 um, get clusters of their own. Every other cluster
+# holds a clock gate.
+export SPARE_SPACING = 21.6
+export SPARE_CLUSTER_SPREAD = 5.0
+export SPARE_MACRO_MARGIN = 1.0
+export SPARE_PIN_CLEARANCE = 3.0
+export SPARE_REACH_TARGET = 27
+export SPARE_GATE_EVERY = 2
 
 # One point under the specification's SLVT limit, as later repairs may add a few
 export SLVT_MAX_SHARE = 0.24

@@ -4,6 +4,14 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 
+# Keep the spare flops
+# The tree builder is done with them, so they join the other spares under dont_touch.
+foreach inst [$block getInsts] {
+    if {[string match "spare_*" [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Trace a tree net to its port
 # The trace passes buffers and inverters only, and returns the port and whether the clock arrives inverted, or
 # nothing where it meets a clock gate.

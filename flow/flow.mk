@@ -58,8 +58,12 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorp
 # Place
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place_timing.rpt
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/cap_slvt.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/cap_slvt.tcl flow/spares.tcl \
+        flow/detail_place_post.tcl
 	$(ORFS) do-place
+
+# Placement writes the spare cell record
+$(FLOW_RESULTS)/spare_cells.tsv: $(FLOW_RESULTS)/3_place.odb
 
 # Build the clock trees
 cts: $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/4_cts_clocks.rpt

@@ -132,7 +132,7 @@ proc port_output_from {name net master} {
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^SDF([HL])} $master -> edge]} {
+    if {![regexp {^SDF([HL])} $master -> edge] || [string match "spare_*" [$inst getName]]} {
         continue
     }
     lassign [clock_of [$inst findITerm CLK]] clock inverted

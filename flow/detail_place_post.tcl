@@ -1,0 +1,3 @@
+# Detailed placement completion
+source [file join [file dirname [info script]] cap_slvt.tcl]
+source [file join [file dirname [info script]] spares.tcl]
