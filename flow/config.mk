@@ -74,6 +74,10 @@ export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
 
+# The clock tree stage clocks the memories early enough for their inputs' hold to clear the margin by 20 ps
+# more, since routing took 10 to 20 ps of hold slack from them after the clock tree stage.
+export HOLD_ROUTE_ALLOWANCE = 20
+
 # Routing
 # Vias into the memories' M4 pins stay inside the pins where they can, to keep access wires off the memories'
 # own M4 supply pins beside them.

@@ -134,34 +134,49 @@ proc memory_slack {inst_name delay corner} {
     return $worst
 }
 
-# Feed a memory from higher in the tree while its inputs miss hold
+# Feed each memory from higher in the tree while its inputs miss hold
 # The memory views ask for 50 ps of hold at every corner, which the registers' fast-corner clock-to-output does
 # not cover when the memory is clocked with them. Each step up the tree clocks the memory 15 to 25 ps earlier
 # at the fast corner, and costs its input paths up to twice that in slow-corner setup slack, which its read
-# paths gain. A step that takes the inputs under the setup margin is taken back.
+# paths gain. A step that takes the inputs under the setup margin is taken back, and the memory stays there
+# for the pass. A step for one memory loads tree nets that others share, so the memories are visited again
+# until a pass moves none. The target is the repair margin plus an allowance for what global and detailed
+# routing take from the hold slack of these inputs.
+set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_ROUTE_ALLOWANCE)}]
+for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    set settled {}
+    foreach entry $memory_buffers {
+        lassign $entry buffer inst_name pin_name
+        set input [$buffer findITerm A]
+        while {![dict exists $settled $inst_name] && [memory_slack $inst_name min fast] < $hold_target} {
+            set feed [$input getNet]
+            set upper [net_driver $feed]
+            if {$upper eq "" || ![string match "BUF*" [[$upper getMaster] getName]]} {
+                dict set settled $inst_name 1
+                break
+            }
+            $input disconnect
+            $input connect [[$upper findITerm A] getNet]
+            estimate_parasitics -placement
+            if {[memory_slack $inst_name max slow] < $::env(SETUP_SLACK_MARGIN)} {
+                $input disconnect
+                $input connect $feed
+                estimate_parasitics -placement
+                dict set settled $inst_name 1
+                break
+            }
+            incr moved
+        }
+    }
+    if {!$moved} {
+        break
+    }
+}
 foreach entry $memory_buffers {
     lassign $entry buffer inst_name pin_name
-    set input [$buffer findITerm A]
-    set steps 0
-    while {[memory_slack $inst_name min fast] < $::env(HOLD_SLACK_MARGIN)} {
-        set feed [$input getNet]
-        set upper [net_driver $feed]
-        if {$upper eq "" || ![string match "BUF*" [[$upper getMaster] getName]]} {
-            break
-        }
-        $input disconnect
-        $input connect [[$upper findITerm A] getNet]
-        estimate_parasitics -placement
-        if {[memory_slack $inst_name max slow] < $::env(SETUP_SLACK_MARGIN)} {
-            $input disconnect
-            $input connect $feed
-            estimate_parasitics -placement
-            break
-        }
-        incr steps
-    }
-    puts [format "cts_post: %s clocked by %s, fed from %s, %d steps up, hold %.1f ps (fast), setup %.1f ps (slow)" \
-        $inst_name [$buffer getName] [[$input getNet] getName] $steps [memory_slack $inst_name min fast] \
+    puts [format "cts_post: %s clocked by %s, fed from %s, hold %.1f ps (fast), setup %.1f ps (slow)" \
+        $inst_name [$buffer getName] [[[$buffer findITerm A] getNet] getName] [memory_slack $inst_name min fast] \
         [memory_slack $inst_name max slow]]
 }
 
