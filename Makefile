@@ -30,7 +30,8 @@ LIMITS = signoff/ldpc_decoder.limits.toml
 
 .PHONY: ir-final test model-test mutants coverage placement place-checks equiv equiv-synth equiv-place equiv-fault early \
     scan-shift check-faults layout-faults shift-faults signoff scan-shift-final final-checks bench-figures views \
-    views-timing views-compare views-compare-fault power-breakdown abstract-compare abstract-compare-fault
+    views-timing views-compare views-compare-fault power-breakdown abstract-compare abstract-compare-fault \
+    spare-census spare-census-placed spare-faults
 
 # Give sign-off the memories' timing views without the kit's placeholder power
 MACRO_VIEWS = $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram_256x64,build/macro_views/$(macro).lib)
@@ -40,9 +41,9 @@ $(MACRO_VIEWS) &: scripts/macro_power_views.py
 
 # Run what CI runs
 # The steps run one after another. A step that needs an earlier one is skipped when that one failed.
-CI_STEPS = model-test demap-unit bench placement place equiv-place early check-floorplan scan-shift check-faults mutants \
-    coverage
-CI_PLACED = place equiv-place early check-floorplan scan-shift check-faults
+CI_STEPS = model-test demap-unit bench placement place equiv-place early check-floorplan spare-census-placed scan-shift \
+    check-faults mutants coverage
+CI_PLACED = place equiv-place early check-floorplan spare-census-placed scan-shift check-faults
 CI_NEEDS = mutants:bench coverage:bench $(addsuffix :placement,$(CI_PLACED))
 test:
 	@mkdir -p build
@@ -57,6 +58,7 @@ model-test:
 	python3 tests/test_final_checks.py
 	python3 tests/test_macro_power_views.py
 	python3 tests/test_compare_abstract.py
+	python3 tests/test_check_spares.py
 
 # Run the bench and mutants through sign-off
 # Each partial run writes to a folder of its own, since a run empties its folder first. Sign-off reads the
@@ -157,8 +159,30 @@ signoff: platform
 	$(SIGNOFF) -D stage=6_final --only parasitics --out $(SIGNOFF_FULL)
 	$(MAKE) --no-print-directory eco
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT); status=$$?; \
-	python3 scripts/run_steps.py scan-shift-final bench-xcheck final-checks check-floorplan bench-figures ir-final \
-	    --record build/signoff_steps.tsv || status=1; exit $$status
+	python3 scripts/run_steps.py scan-shift-final bench-xcheck final-checks check-floorplan spare-census spare-faults \
+	    bench-figures ir-final --record build/signoff_steps.tsv || status=1; exit $$status
+
+# Count the spare cells and measure their reach
+# The check holds a stage's DEF to the spare record that the floorplan wrote: every spare in its place with its
+# master, its inputs tied low in its own cluster and its outputs open, and a whole cluster within 30 um of every
+# placed logic cell.
+SPARE_STAGE ?= $(FINAL_STAGE)
+SPARE_WORK = build/spares
+SPARE_RECORD = $(FLOW_RESULTS)/spare_cells.tsv
+spare-census: $(FLOW_RESULTS)/$(SPARE_STAGE).def $(SPARE_RECORD) scripts/check_spares.py
+	mkdir -p $(SPARE_WORK)
+	python3 scripts/check_spares.py $< --record $(SPARE_RECORD) --lef $(FLOW_CELL_LEFS) \
+	    --chains $(FLOW_RESULTS)/scan_chains$(if $(filter 3_place,$(SPARE_STAGE)),_3_place).tsv \
+	    --json $(SPARE_WORK)/$(SPARE_STAGE).json
+
+spare-census-placed:
+	$(MAKE) --no-print-directory spare-census SPARE_STAGE=3_place
+
+# See the spare check fail on a DEF with one cluster removed and one with a spare resized
+spare-faults: $(FLOW_RESULTS)/$(SPARE_STAGE).def $(SPARE_RECORD) tests/test_check_spares.py
+	mkdir -p $(SPARE_WORK)/faults
+	SPARE_DEF=$< SPARE_RECORD=$(SPARE_RECORD) SPARE_LEFS="$(FLOW_CELL_LEFS)" SPARE_WORK=$(SPARE_WORK)/faults \
+	    python3 tests/test_check_spares.py RealLayout
 
 # Estimate the static drop with the specification's memory power
 # It cross-checks sign-off's ir item with the router's own grid analysis.

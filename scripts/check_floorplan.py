@@ -304,7 +304,8 @@ def check_chains(design, report, record):
                     frontier.append((pins_on.get((instance, "Y")), not inverted))
         return found
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDF") and not name.startswith("spare_")}
     on_chain = set()
     chains = {}
     for index in range(CHAIN_COUNT):
@@ -343,7 +344,18 @@ def check_chains(design, report, record):
             print(f"  info chain {index}: {problem}")
     report.check(len(complete) == CHAIN_COUNT, f"{len(complete)} complete scan chains (expected {CHAIN_COUNT})")
     missing = scan_flops - on_chain
-    report.check(not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on a chain")
+    report.check(not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} functional scan flops on a chain")
+
+    # Hold the spare flops off the chains, with every input tied low
+    tie_nets = {net for net, pins in design["nets"].items()
+                if any(components.get(instance, {}).get("master", "").startswith("TIELO") and pin == "L"
+                       for instance, pin in pins)}
+    spare_flops = sorted(name for name, component in components.items()
+                         if component["master"].startswith("SDF") and name.startswith("spare_"))
+    loose = [name for name in spare_flops if name in on_chain
+             or any(pins_on.get((name, pin)) not in tie_nets for pin in ("D", "SI", "SE", "CLK"))]
+    report.check(not loose, f"{len(spare_flops) - len(loose)} of {len(spare_flops)} spare flops off the chains "
+                 f"with D, SI, SE and CLK tied low" + (f"; not so: {', '.join(loose[:3])}" if loose else ""))
     # The reset synchronizers' flops stay plain, since test mode bypasses them
     plain = [name for name, component in components.items()
              if re.match(r"^DFF[HL]QN", component["master"]) and "reset_sync.sync_" not in name]

@@ -41,6 +41,7 @@ class FloorplanCheck(unittest.TestCase):
             "routing layers M2 to M8",
             "0 complete scan chains",
             "1 flops without scan left",
+            "0 of 1 spare flops off the chains with D, SI, SE and CLK tied low; not so: spare_c00_flop",
         ]
         for text in expected:
             self.assertTrue(any(text in line for line in failures), f"no failure naming '{text}'")

@@ -1,0 +1,589 @@
+#!/usr/bin/env python3
+"""Spare cell check of a laid-out ldpc_decoder"""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+import time
+from collections import Counter, defaultdict
+
+RECORD_COLUMNS = ["cluster", "instance", "master", "x_um", "y_um", "orient", "tie_net"]
+FILL_MASTERS = re.compile(r"FILLER|DECAP|TAPCELL")
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+ROTATED = {"E", "W", "FE", "FW"}
+PLACEMENTS = {"PLACED", "FIXED", "FIRM", "COVER"}
+HELD = {"FIXED", "FIRM"}
+WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+COMPONENT_OPTIONS = {"SOURCE", "EEQMASTER", "WEIGHT", "REGION", "MASKSHIFT"}
+NET_OPTIONS = {"USE", "SOURCE", "WEIGHT", "NONDEFAULTRULE", "SHIELDNET", "XTALK", "PATTERN", "ESTCAP", "ORIGINAL",
+               "FREQUENCY"}
+SUPPLY_USES = {"POWER", "GROUND"}
+ERRORS_SHOWN = 10
+
+
+class DefError(Exception):
+    pass
+
+
+def read_lefs(paths):
+    cells = {}
+    for path in paths:
+        macro, pin, name, pin_name = None, None, None, None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ; ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macro = cells[name] = {"size": None, "block": False, "pins": {}}
+                    pin = None
+                elif macro is None:
+                    continue
+                elif words[0] == "PIN":
+                    pin_name = words[1]
+                    pin = macro["pins"][pin_name] = {"direction": None, "use": "SIGNAL"}
+                elif pin is not None and words[0] == "DIRECTION":
+                    pin["direction"] = words[1]
+                elif pin is not None and words[0] == "USE":
+                    pin["use"] = words[1]
+                elif pin is not None and words[:2] == ["END", pin_name]:
+                    pin = None
+                elif pin is None and words[0] == "CLASS":
+                    macro["block"] = words[1] == "BLOCK"
+                elif pin is None and words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[:2] == ["END", name]:
+                    macro = None
+    return cells
+
+
+def parse_component(tokens, number):
+    if len(tokens) < 4 or tokens[0] != "-" or tokens[-1] != ";":
+        raise DefError(f"line {number}: component statement not understood")
+    component = {"master": tokens[2], "status": "UNPLACED", "x": None, "y": None, "orient": None}
+    index = 3
+    try:
+        while tokens[index] != ";":
+            if tokens[index] != "+":
+                raise DefError(f"line {number}: unexpected '{tokens[index]}' in component {tokens[1]}")
+            keyword = tokens[index + 1]
+            if keyword in PLACEMENTS:
+                if tokens[index + 2] != "(" or tokens[index + 5] != ")" or tokens[index + 6] not in ORIENTATIONS:
+                    raise DefError(f"line {number}: placement of {tokens[1]} not understood")
+                component.update(status=keyword, x=int(tokens[index + 3]), y=int(tokens[index + 4]),
+                                 orient=tokens[index + 6])
+                index += 7
+            elif keyword == "UNPLACED":
+                index += 2
+            elif keyword in COMPONENT_OPTIONS:
+                index += 3
+            elif keyword == "HALO":
+                index += 3 if tokens[index + 2] == "SOFT" else 2
+                if not all(re.match(r"^-?\d+$", token) for token in tokens[index:index + 4]):
+                    raise ValueError
+                index += 4
+            elif keyword == "ROUTEHALO":
+                index += 5
+            elif keyword == "PROPERTY":
+                index += 2
+                while tokens[index] not in ("+", ";"):
+                    index += 1
+            else:
+                raise DefError(f"line {number}: component option '+ {keyword}' of {tokens[1]} not understood")
+    except (IndexError, ValueError):
+        raise DefError(f"line {number}: component {tokens[1]} not understood") from None
+    return tokens[1], component
+
+
+class NetReader:
+    """Collects the connections of each net, skipping the wiring but not its syntax"""
+
+    def __init__(self):
+        self.nets = {}
+        self.net = None
+        self.state = None
+
+    def line(self, words, number):
+        index = 0
+        if self.state is None:
+            if words[0] != "-" or len(words) < 2:
+                raise DefError(f"line {number}: expected '- net' in NETS, found '{' '.join(words[:4])}'")
+            self.net = self.nets.setdefault(words[1], [])
+            self.state = "connections"
+            index = 2
+        elif self.state == "wiring":
+            if words[0] == "NEW" and "+" not in words:
+                if ";" not in words:
+                    return
+                if words.index(";") != len(words) - 1:
+                    raise DefError(f"line {number}: text after ';' in NETS")
+                self.state = None
+                return
+            if words[0] not in ("NEW", "+") and not (words[0] == "(" and re.match(r"^(-?\d+|\*)$", words[1])):
+                raise DefError(f"line {number}: wiring line not understood: '{' '.join(words[:6])}'")
+
+        while index < len(words):
+            word = words[index]
+            if word == ";":
+                if index != len(words) - 1:
+                    raise DefError(f"line {number}: text after ';' in NETS")
+                self.state = None
+                return
+            if self.state == "wiring" and word != "+":
+                index += 1
+            elif self.state == "connections" and word == "(":
+                tail = words[index + 3:index + 6]
+                if tail[:1] == [")"]:
+                    step = 4
+                elif tail == ["+", "SYNTHESIZED", ")"]:
+                    step = 6
+                else:
+                    raise DefError(f"line {number}: connection not understood: '{' '.join(words[index:index + 6])}'")
+                self.net.append((words[index + 1], words[index + 2]))
+                index += step
+            elif word == "+" and index + 1 < len(words):
+                keyword = words[index + 1]
+                if keyword in WIRING:
+                    self.state = "wiring"
+                    index += 2
+                elif keyword in NET_OPTIONS and index + 2 < len(words):
+                    self.state = "options"
+                    index += 3
+                elif keyword == "PROPERTY":
+                    self.state = "options"
+                    index += 2
+                    while index < len(words) and words[index] not in ("+", ";"):
+                        index += 1
+                else:
+                    raise DefError(f"line {number}: net option '+ {keyword}' not understood")
+            else:
+                raise DefError(f"line {number}: unexpected '{word}' in NETS")
+
+
+def read_def(path):
+    design = {"scale": None, "components": {}, "nets": {}}
+    declared, counted = {}, Counter()
+    section = None
+    statement, start = [], 0
+    nets = NetReader()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    design["scale"] = int(words[3])
+                elif words[0] in ("COMPONENTS", "NETS"):
+                    section = words[0]
+                    declared[section] = int(words[1])
+                continue
+            if words[0] == "END":
+                if words[1:2] != [section] or statement or nets.state is not None:
+                    raise DefError(f"line {number}: '{line.strip()}' ends an unfinished {section} section")
+                section = None
+                continue
+
+            # Gather each component's statement, which can span lines
+            if section == "COMPONENTS":
+                if not statement:
+                    start = number
+                statement.extend(words)
+                if words[-1] == ";":
+                    name, component = parse_component(statement, start)
+                    design["components"][name] = component
+                    counted[section] += 1
+                    statement = []
+                elif ";" in words:
+                    raise DefError(f"line {number}: text after ';' in COMPONENTS")
+            else:
+                if nets.state is None:
+                    counted[section] += 1
+                nets.line(words, number)
+    if section is not None:
+        raise DefError(f"{section} section not closed")
+    for section in ("COMPONENTS", "NETS"):
+        if section not in declared:
+            raise DefError(f"no {section} section")
+        if counted[section] != declared[section]:
+            raise DefError(f"{section} declares {declared[section]} entries, {counted[section]} read")
+    if design["scale"] is None:
+        raise DefError("no UNITS DISTANCE MICRONS")
+    design["nets"] = nets.nets
+    return design
+
+
+def read_record(path):
+    rows = []
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        missing = [column for column in RECORD_COLUMNS if column not in header]
+        if missing:
+            raise ValueError(f"record header lacks {', '.join(missing)}")
+        for number, line in enumerate(handle, 2):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise ValueError(f"record line {number} has {len(fields)} fields, header has {len(header)}")
+            row = dict(zip(header, fields))
+            try:
+                row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
+            except ValueError:
+                raise ValueError(f"record line {number}: location {row['x_um']} {row['y_um']} not a number") from None
+            if row["orient"] not in ORIENTATIONS:
+                raise ValueError(f"record line {number}: orientation {row['orient']} unknown")
+            rows.append(row)
+    return rows
+
+
+def read_chains(path):
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if "instance" not in header:
+            raise ValueError(f"chain record {path} has no instance column")
+        return [dict(zip(header, line.rstrip("\n").split("\t"))) for line in handle if line.strip()]
+
+
+def centre(component, size, scale):
+    width, height = size
+    if component["orient"] in ROTATED:
+        width, height = height, width
+    return component["x"] / scale + width / 2, component["y"] / scale + height / 2
+
+
+def describe(connections):
+    names = [f"port {pin}" if instance == "PIN" else f"{instance} {pin}" for instance, pin in connections]
+    return ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+
+
+def check_members(rows, design, cells, pin_net, fail):
+    """Check each recorded spare and its cluster's tie net; return the spares found wrong"""
+    components, nets, scale = design["components"], design["nets"], design["scale"]
+    broken = set()
+    clusters = defaultdict(list)
+    for row in rows:
+        clusters[row["cluster"]].append(row)
+
+    # Check the record itself
+    seen = Counter(row["instance"] for row in rows)
+    for instance, count in seen.items():
+        if count > 1:
+            fail(f"{instance} listed {count} times in the record")
+    for row in rows:
+        if not row["instance"].startswith(f"spare_{row['cluster']}_"):
+            fail(f"{row['instance']} does not follow spare_{row['cluster']}_<role>")
+            broken.add(row["instance"])
+    owners = defaultdict(set)
+    for cluster, members in clusters.items():
+        ties = {row["tie_net"] for row in members}
+        if len(ties) != 1:
+            fail(f"cluster {cluster} records {len(ties)} tie nets: {', '.join(sorted(ties))}")
+        for tie in ties:
+            owners[tie].add(cluster)
+    for tie, owner in owners.items():
+        if len(owner) > 1:
+            fail(f"tie net {tie} shared by clusters {', '.join(sorted(owner))}")
+
+    # Check each spare's master, place and pins
+    for row in rows:
+        instance = row["instance"]
+        component = components.get(instance)
+        if component is None:
+            fail(f"{instance} ({row['cluster']}) missing from the DEF")
+            broken.add(instance)
+            continue
+        if component["master"] != row["master"]:
+            fail(f"{instance} is {component['master']}, recorded {row['master']}")
+            broken.add(instance)
+        if component["x"] is None:
+            fail(f"{instance} is unplaced, recorded at ({row['x_um']:.3f}, {row['y_um']:.3f})")
+            broken.add(instance)
+        elif abs(component["x"] - row["x_um"] * scale) > 0.5 or abs(component["y"] - row["y_um"] * scale) > 0.5:
+            fail(f"{instance} at ({component['x'] / scale:.3f}, {component['y'] / scale:.3f}), "
+                 f"recorded ({row['x_um']:.3f}, {row['y_um']:.3f})")
+            broken.add(instance)
+        if component["orient"] is not None and component["orient"] != row["orient"]:
+            fail(f"{instance} oriented {component['orient']}, recorded {row['orient']}")
+            broken.add(instance)
+        if component["x"] is not None and component["status"] not in HELD:
+            fail(f"{instance} is {component['status']}, not FIXED")
+            broken.add(instance)
+        cell = cells.get(component["master"])
+        if cell is None:
+            fail(f"{instance}: no LEF view of {component['master']}")
+            broken.add(instance)
+            continue
+        tie = row["tie_net"]
+        tie_low = component["master"].startswith("TIELO")
+        for pin, view in sorted(cell["pins"].items()):
+            if view["use"] in SUPPLY_USES:
+                continue
+            net = pin_net.get((instance, pin))
+            if view["direction"] == "INPUT":
+                if net != tie:
+                    fail(f"{instance} input {pin} " + (f"on net {net}" if net else "open") + f", not on {tie}")
+                    broken.add(instance)
+            elif tie_low:
+                if net != tie:
+                    fail(f"{instance} output {pin} " + (f"on net {net}" if net else "open") + f", should drive {tie}")
+                    broken.add(instance)
+            elif net is not None:
+                others = [connection for connection in nets[net] if connection != (instance, pin)]
+                if others:
+                    fail(f"{instance} output {pin} drives net {net} ({describe(others)})")
+                    broken.add(instance)
+
+    # Check no spare is wired at a pin its master lacks
+    recorded = {row["instance"]: row for row in rows}
+    for (instance, pin), net in sorted(pin_net.items()):
+        if instance in recorded and instance in components:
+            master = components[instance]["master"]
+            if master in cells and pin not in cells[master]["pins"]:
+                fail(f"{instance} pin {pin} on net {net}, but {master} has no such pin")
+                broken.add(instance)
+
+    # Check each tie net carries its own tie-low and spare inputs only
+    for cluster, members in sorted(clusters.items()):
+        tie = members[0]["tie_net"]
+        drivers = [row["instance"] for row in members if row["master"].startswith("TIELO")]
+        if len(drivers) != 1:
+            fail(f"cluster {cluster} records {len(drivers)} tie-low cells")
+            broken.update(row["instance"] for row in members)
+        if tie not in nets:
+            fail(f"tie net {tie} of cluster {cluster} missing from the DEF")
+            broken.update(row["instance"] for row in members)
+            continue
+        driven = False
+        strangers = []
+        for instance, pin in nets[tie]:
+            component = components.get(instance)
+            view = cells.get(component["master"], {}).get("pins", {}).get(pin) if component else None
+            if instance in drivers and view and view["direction"] == "OUTPUT":
+                driven = True
+            elif instance in recorded and recorded[instance]["cluster"] == cluster and view \
+                    and view["direction"] == "INPUT":
+                continue
+            else:
+                strangers.append((instance, pin))
+        if not driven:
+            fail(f"tie net {tie} not driven by " + (drivers[0] if len(drivers) == 1 else "one tie-low cell"))
+            broken.update(row["instance"] for row in members)
+        if strangers:
+            fail(f"tie net {tie} also carries {describe(strangers)}")
+            broken.update(row["instance"] for row in members)
+    return clusters, broken
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check the spare cell clusters of a laid-out DEF against their record")
+    parser.add_argument("def_file")
+    parser.add_argument("--record", required=True, help="spare_cells.tsv written at the floorplan")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, macro LEFs optional")
+    parser.add_argument("--reach", type=float, default=30.0, help="largest distance from a logic cell to a complete "
+                                                                  "cluster in um")
+    parser.add_argument("--chains", help="scan chain record with an instance column")
+    parser.add_argument("--json", help="file to write the figures to")
+    args = parser.parse_args()
+
+    failures = []
+    fail = failures.append
+
+    def finish(figures=None):
+        if args.json:
+            figures = dict(figures or {}, failures=failures, passed=not failures)
+            with open(args.json, "w") as handle:
+                json.dump(figures, handle, indent=1)
+        if failures:
+            print(f"check_spares: FAIL, {len(failures)} failure{'s' if len(failures) > 1 else ''}")
+            for text in failures:
+                print(f"  FAIL {text}")
+            return 1
+        print("check_spares: PASS")
+        return 0
+
+    # Read the inputs
+    for label, path in [("record", args.record), ("DEF", args.def_file)] + [("LEF", path) for path in args.lef] + \
+            ([("chain record", args.chains)] if args.chains else []):
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"{label} {path} missing or empty")
+    if failures:
+        return finish()
+    started = time.time()
+    print(f"check_spares: reading {args.record}")
+    try:
+        rows = read_record(args.record)
+    except ValueError as error:
+        fail(str(error))
+        return finish()
+    if not rows:
+        fail(f"record {args.record} lists no spare cells")
+        return finish()
+    print(f"check_spares: reading {len(args.lef)} LEFs")
+    cells = read_lefs(args.lef)
+    print(f"check_spares: reading {args.def_file}")
+    try:
+        design = read_def(args.def_file)
+    except DefError as error:
+        fail(f"DEF {args.def_file}: {error}")
+        return finish()
+    components, nets, scale = design["components"], design["nets"], design["scale"]
+    print(f"check_spares: {len(components)} components, {len(nets)} nets, {len(rows)} recorded spares, "
+          f"read in {time.time() - started:.1f} s")
+
+    # Index the pins on nets
+    pin_net = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            if connection[0] != "PIN" and pin_net.setdefault(connection, net) != net:
+                fail(f"{connection[0]} {connection[1]} on nets {pin_net[connection]} and {net}")
+
+    # Check the spares and their clusters
+    clusters, broken = check_members(rows, design, cells, pin_net, fail)
+    recorded = {row["instance"] for row in rows}
+    extra = sorted(name for name in components if name.startswith("spare_") and name not in recorded)
+    for name in extra:
+        fail(f"{name} in the DEF but not in the record")
+    complete = {cluster for cluster, members in clusters.items()
+                if not any(row["instance"] in broken for row in members)}
+    for cluster in sorted(set(clusters) - complete):
+        missing = sum(row["instance"] not in components for row in clusters[cluster])
+        faulty = sum(row["instance"] in broken and row["instance"] in components for row in clusters[cluster])
+        counts = [f"{count} {kind}" for count, kind in ((missing, "missing"), (faulty, "faulty")) if count]
+        fail(f"cluster {cluster} incomplete ({' and '.join(counts)} of {len(clusters[cluster])} members)")
+    gated = {cluster for cluster, members in clusters.items()
+             if any(row["master"].startswith("ICG") and components.get(row["instance"], {}).get("master")
+                    == row["master"] for row in members)}
+    needed = math.ceil(len(clusters) / 4)
+    if len(gated) < needed:
+        fail(f"{len(gated)} of {len(clusters)} clusters hold a clock gate, at least {needed} needed")
+
+    # Keep spare flops off the scan chains
+    if args.chains:
+        try:
+            links = read_chains(args.chains)
+        except ValueError as error:
+            fail(str(error))
+            links = []
+        print(f"check_spares: {len(links)} chain elements in {args.chains}")
+        for link in links:
+            if link["instance"] in recorded or link["instance"].startswith("spare_"):
+                fail(f"{link['instance']} is on scan chain {link.get('chain', '?')}")
+
+    # Print the census by master
+    present = Counter(components[row["instance"]]["master"] for row in rows if row["instance"] in components)
+    listed = Counter(row["master"] for row in rows)
+    statuses = Counter(components[row["instance"]]["status"] for row in rows if row["instance"] in components)
+    print("check_spares: census by master (recorded, in the DEF)")
+    for master in sorted(set(present) | set(listed)):
+        print(f"  {master:24s} {listed[master]:5d} {present[master]:5d}")
+    print(f"  {'total':24s} {sum(listed.values()):5d} {sum(present.values()):5d}  "
+          + ", ".join(f"{count} {status}" for status, count in sorted(statuses.items())))
+
+    # Print the clusters, centred on their cells' bounding box
+    print("check_spares: clusters")
+    print(f"  {'cluster':8s} {'x_um':>8s} {'y_um':>8s} {'members':>8s} {'gate':>5s} {'complete':>9s}")
+    table = []
+    for cluster, members in sorted(clusters.items()):
+        boxes = []
+        for row in members:
+            component = components.get(row["instance"])
+            size = cells.get(component["master"], {}).get("size") if component and component["x"] is not None \
+                else None
+            if size:
+                x, y = centre(component, size, scale)
+                boxes.append((x - size[0] / 2, y - size[1] / 2, x + size[0] / 2, y + size[1] / 2))
+            else:
+                boxes.append((row["x_um"], row["y_um"], row["x_um"], row["y_um"]))
+        x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        found = sum(row["instance"] in components for row in members)
+        table.append({"cluster": cluster, "x_um": round(x, 3), "y_um": round(y, 3), "members": found,
+                      "recorded": len(members), "clock_gate": cluster in gated, "complete": cluster in complete})
+        print(f"  {cluster:8s} {x:8.2f} {y:8.2f} {f'{found}/{len(members)}':>8s} "
+              f"{'yes' if cluster in gated else 'no':>5s} {'yes' if cluster in complete else 'no':>9s}")
+    print(f"check_spares: {len(complete)} of {len(clusters)} clusters complete, {len(gated)} with a clock gate "
+          f"(at least {needed})")
+
+    # Sort the placed cells
+    logic = []
+    spare_area = logic_area = 0.0
+    spares_placed = 0
+    unknown = Counter()
+    for name, component in components.items():
+        master = component["master"]
+        if component["x"] is None or FILL_MASTERS.search(master) or master.startswith("fake"):
+            continue
+        cell = cells.get(master)
+        if cell is None:
+            unknown[master] += 1
+            continue
+        if cell["block"] or cell["size"] is None:
+            continue
+        area = cell["size"][0] * cell["size"][1]
+        if name in recorded or name.startswith("spare_"):
+            spares_placed += 1
+            spare_area += area
+        else:
+            logic.append((name, *centre(component, cell["size"], scale)))
+            logic_area += area
+    for master, count in sorted(unknown.items()):
+        fail(f"no LEF view of {master} ({count} cells)")
+    placed = len(logic) + spares_placed
+    share = 100.0 * spares_placed / placed if placed else 0.0
+    area_share = 100.0 * spare_area / (spare_area + logic_area) if placed else 0.0
+    print(f"check_spares: {spares_placed} spares among {placed} placed standard cells (fill and taps left out): "
+          f"{share:.2f} % of cells, {area_share:.2f} % of cell area")
+
+    # Measure the reach
+    # The distance to a cluster is the largest over its members of |dx| + |dy|, which is the largest of the four
+    # sums s1 * x + s2 * y over the members less the same sum for the cell.
+    started = time.time()
+    extremes = {}
+    for cluster in complete:
+        points = [centre(components[row["instance"]], cells[components[row["instance"]]["master"]]["size"], scale)
+                  for row in clusters[cluster]]
+        extremes[cluster] = (max(x + y for x, y in points), max(x - y for x, y in points),
+                             max(y - x for x, y in points), max(-x - y for x, y in points))
+    worst = None
+    beyond = 0
+    if not logic:
+        fail("no placed logic cells, so the reach cannot be measured")
+    elif not extremes:
+        fail("no complete cluster, so no logic cell is within reach")
+    else:
+        sums = [x + y for _, x, y in logic]
+        differences = [x - y for _, x, y in logic]
+        best = [math.inf] * len(logic)
+        for plus_plus, plus_minus, minus_plus, minus_minus in extremes.values():
+            best = list(map(min, best, [max(plus_plus - total, plus_minus - difference, minus_plus + difference,
+                                            minus_minus + total) for total, difference in zip(sums, differences)]))
+
+        # Find the worst cell's nearest cluster again
+        index = max(range(len(logic)), key=best.__getitem__)
+        total, difference = sums[index], differences[index]
+        nearest = min(sorted(extremes), key=lambda cluster: max(extremes[cluster][0] - total, extremes[cluster][1]
+                                                                - difference, extremes[cluster][2] + difference,
+                                                                extremes[cluster][3] + total))
+        worst = {"distance_um": round(best[index], 3), "cell": logic[index][0], "cluster": nearest}
+        beyond = sum(distance > args.reach for distance in best)
+        print(f"check_spares: reach {best[index]:.2f} um (limit {args.reach:g} um) from {logic[index][0]} to cluster "
+              f"{nearest}, {beyond} of {len(logic)} logic cells beyond, measured in {time.time() - started:.1f} s")
+        if beyond:
+            fail(f"reach {best[index]:.2f} um from {logic[index][0]} to cluster {nearest} above the limit of "
+                 f"{args.reach:g} um ({beyond} logic cells beyond)")
+
+    figures = {"def": args.def_file, "clusters": len(clusters), "complete": len(complete), "clock_gates": len(gated),
+               "spares_recorded": len(rows), "spares_placed": spares_placed, "logic_cells": len(logic),
+               "spare_share_percent": round(share, 3), "spare_area_share_percent": round(area_share, 3),
+               "census": dict(sorted(present.items())), "reach_limit_um": args.reach, "reach": worst,
+               "cells_beyond_reach": beyond, "table": table}
+    return finish(figures)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

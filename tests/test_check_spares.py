@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+"""Spare cell check on a small layout and on deliberate faults"""
+
+import copy
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "check_spares.py")
+SCALE = 1000
+ROW = 270
+
+# Masters: width in DEF units, inputs, outputs
+MASTERS = {
+    "NAND2x1_ASAP7_75t_R": (324, ["A", "B"], ["Y"]),
+    "NAND2x2_ASAP7_75t_R": (540, ["A", "B"], ["Y"]),
+    "INVx1_ASAP7_75t_R": (216, ["A"], ["Y"]),
+    "BUFx2_ASAP7_75t_R": (324, ["A"], ["Y"]),
+    "SDFHx1_ASAP7_75t_R": (1350, ["CLK", "D", "SE", "SI"], ["QN"]),
+    "ICGx1_ASAP7_75t_R": (972, ["CLK", "ENA", "SE"], ["GCLK"]),
+    "TIELOx1_ASAP7_75t_R": (162, [], ["L"]),
+    "TIEHIx1_ASAP7_75t_R": (162, [], ["H"]),
+    "DECAPx2_ASAP7_75t_R": (432, [], []),
+    "TAPCELL_ASAP7_75t_R": (108, [], []),
+}
+
+# Cluster members: role, master, row
+MEMBERS = [
+    ("flop", "SDFHx1_ASAP7_75t_R", 0),
+    ("nand2", "NAND2x1_ASAP7_75t_R", 0),
+    ("inv_0", "INVx1_ASAP7_75t_R", 0),
+    ("inv_1", "INVx1_ASAP7_75t_R", 0),
+    ("tielo", "TIELOx1_ASAP7_75t_R", 1),
+    ("tiehi", "TIEHIx1_ASAP7_75t_R", 1),
+]
+GATE = ("icg", "ICGx1_ASAP7_75t_R", 1)
+CLUSTERS = [("c00", 8000, 19440), ("c01", 33000, 19440), ("c02", 58000, 19440), ("c03", 83000, 19440)]
+LOGIC = [("u1", 2000, 5400), ("u2", 20000, 35100), ("u3", 30000, 2700), ("u4", 45000, 21600),
+         ("u5", 60000, 37800), ("u6", 75000, 8100), ("u7", 96000, 21600), ("u8", 105000, 16200)]
+DIE = (150000, 40500)
+
+
+def lef_text():
+    macros = []
+    for master, (width, inputs, outputs) in MASTERS.items():
+        pins = [(pin, "INPUT", "CLOCK" if pin == "CLK" else "SIGNAL") for pin in inputs]
+        pins += [(pin, "OUTPUT", "SIGNAL") for pin in outputs]
+        pins += [("VDD", "INOUT", "POWER"), ("VSS", "INOUT", "GROUND")]
+        body = "".join(f"  PIN {pin}\n    DIRECTION {direction} ;\n    USE {use} ;\n    PORT\n      LAYER M1 ;\n"
+                       f"        RECT 0.05 0.05 0.07 0.2 ;\n    END\n  END {pin}\n" for pin, direction, use in pins)
+        macros.append(f"MACRO {master}\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE {width / SCALE:.3f} BY 0.27 ;\n"
+                      f"  SYMMETRY X Y ;\n  SITE asap7sc7p5t ;\n{body}END {master}\n\n")
+    return "VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\n" + "".join(macros) + "END LIBRARY\n"
+
+
+def good_layout():
+    """Components as name -> [master, status, x, y, orient], nets as name -> [(instance, pin)], and the record"""
+    components, nets, record = {}, {}, []
+    for index, (cluster, x0, y0) in enumerate(CLUSTERS):
+        tie = f"spare_{cluster}_low"
+        nets[tie] = []
+        members = MEMBERS + ([GATE] if index == 0 else [])
+        next_x = [x0, x0]
+        for role, master, row in members:
+            name = f"spare_{cluster}_{role}"
+            orient = "N" if row == 0 else "FS"
+            components[name] = [master, "FIXED", next_x[row], y0 + row * ROW, orient]
+            record.append((cluster, name, master, next_x[row] / SCALE, (y0 + row * ROW) / SCALE, orient, tie))
+            next_x[row] += MASTERS[master][0]
+            nets[tie] += [(name, pin) for pin in MASTERS[master][1]]
+            if role == "tielo":
+                nets[tie].insert(0, (name, "L"))
+
+    # Chain the logic cells between two ports
+    previous = ("PIN", "data_in")
+    for index, (name, x, y) in enumerate(LOGIC):
+        components[name] = ["BUFx2_ASAP7_75t_R", "PLACED", x, y, "N"]
+        nets[f"n{index}"] = [previous, (name, "A")]
+        previous = (name, "Y")
+    nets["n_out"] = [previous, ("PIN", "data_out")]
+
+    # Fill, taps and a macro that no LEF given holds
+    components["FILLER_0_1"] = ["DECAPx2_ASAP7_75t_R", "PLACED", 140000, 38880, "N"]
+    components["TAP_0"] = ["TAPCELL_ASAP7_75t_R", "FIXED", 0, 0, "N"]
+    components["u_store.u_macro"] = ["fakeram7_64x256", "FIXED", 120000, 2160, "N"]
+    return {"components": components, "nets": nets, "record": record}
+
+
+def def_text(layout):
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN small ;",
+             f"UNITS DISTANCE MICRONS {SCALE} ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;",
+             f"COMPONENTS {len(layout['components'])} ;"]
+
+    # Spread the spares over two lines, as some writers do
+    for name, (master, status, x, y, orient) in layout["components"].items():
+        if name.startswith("spare_"):
+            lines += [f"    - {name} {master}", f"      + SOURCE DIST + {status} ( {x} {y} ) {orient} ;"]
+        elif master.startswith("fake"):
+            lines.append(f"    - {name} {master} + {status} ( {x} {y} ) {orient} + HALO 1080 1080 1080 1080 ;")
+        else:
+            lines.append(f"    - {name} {master} + SOURCE DIST + {status} ( {x} {y} ) {orient} ;")
+    lines += ["END COMPONENTS", "PINS 2 ;",
+              "    - data_in + NET n0 + DIRECTION INPUT + USE SIGNAL",
+              "      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 20000 ) N ;",
+              "    - data_out + NET n_out + DIRECTION OUTPUT + USE SIGNAL",
+              "      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 150000 20000 ) N ;",
+              "END PINS", f"NETS {len(layout['nets'])} ;"]
+
+    # Put three connections a line and route the logic nets
+    for name, connections in layout["nets"].items():
+        texts = [f"( {instance} {pin} )" for instance, pin in connections]
+        lines.append(f"    - {name} " + " ".join(texts[:3]))
+        lines += ["      " + " ".join(texts[start:start + 3]) for start in range(3, len(texts), 3)]
+        if name.startswith("n"):
+            lines += ["      + USE SIGNAL", "      + ROUTED M2 ( 1000 2000 ) ( * 3000 ) VIA12",
+                      "      NEW M3 ( 1000 3000 ) ( 4000 * ) ;"]
+        else:
+            lines[-1] += " + USE SIGNAL ;"
+    lines += ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def record_text(layout):
+    rows = ["cluster\tinstance\tmaster\tx_um\ty_um\torient\ttie_net"]
+    rows += ["\t".join([cluster, name, master, f"{x:.3f}", f"{y:.3f}", orient, tie])
+             for cluster, name, master, x, y, orient, tie in layout["record"]]
+    return "\n".join(rows) + "\n"
+
+
+def centre(layout, name):
+    master, _, x, y, _ = layout["components"][name]
+    return (x + MASTERS[master][0] / 2) / SCALE, (y + ROW / 2) / SCALE
+
+
+def brute_force_reach(layout):
+    """Largest distance from a logic cell to its nearest cluster, member by member"""
+    clusters = {}
+    for cluster, name, *_ in layout["record"]:
+        clusters.setdefault(cluster, []).append(centre(layout, name))
+    worst = 0.0
+    for name in layout["components"]:
+        if not re.match(r"^u\d$", name):
+            continue
+        x, y = centre(layout, name)
+        worst = max(worst, min(max(abs(x - mx) + abs(y - my) for mx, my in members) for members in clusters.values()))
+    return worst
+
+
+def run(*arguments, label=None):
+    result = subprocess.run([sys.executable, SCRIPT, *arguments], capture_output=True, text=True, timeout=900)
+    output = result.stdout + result.stderr
+    print(f"check_spares {label or os.path.basename(arguments[0])}: exit {result.returncode}")
+    return result.returncode, output
+
+
+def failures_of(output):
+    return [line.strip()[5:] for line in output.splitlines() if line.startswith("  FAIL ")]
+
+
+class SmallLayout(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.mkdtemp(prefix="check_spares_")
+        self.addCleanup(shutil.rmtree, self.folder)
+        self.lef = self.write("cells.lef", lef_text())
+        self.layout = good_layout()
+
+    def write(self, name, text):
+        path = os.path.join(self.folder, name)
+        with open(path, "w") as handle:
+            handle.write(text)
+        return path
+
+    def check(self, layout, case, *options, record=None):
+        def_file = self.write(f"{case}.def", def_text(layout))
+        record = record or self.write(f"{case}.tsv", record_text(self.layout))
+        return run(def_file, "--record", record, "--lef", self.lef, *options, label=case)
+
+    def check_fails(self, layout, case, *texts, options=()):
+        returncode, output = self.check(layout, case, *options)
+        self.assertEqual(returncode, 1, output)
+        self.assertIn("check_spares: FAIL", output)
+        failures = failures_of(output)
+        print("\n".join(f"  {line}" for line in failures))
+        for text in texts:
+            self.assertTrue(any(text in line for line in failures), f"no failure naming '{text}':\n{output}")
+        return failures
+
+    def test_good_layout_passes(self):
+        chains = self.write("chains.tsv", "chain\tposition\tinstance\tcell\tclock\tinverts\n"
+                                          "0\t0\tu1\tSDFHx1_ASAP7_75t_R\tclk\t1\n")
+        figures = os.path.join(self.folder, "figures.json")
+        returncode, output = self.check(self.layout, "good", "--chains", chains, "--json", figures)
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: PASS", output)
+        self.assertRegex(output, r"c00 +9\.05 +19\.71 +7/7 +yes +yes")
+        self.assertRegex(output, r"c01 +\d+\.\d\d +19\.71 +6/6 +no +yes")
+        self.assertIn("4 of 4 clusters complete, 1 with a clock gate (at least 1)", output)
+        self.assertIn("25 spares among 33 placed standard cells", output)
+        reach = float(re.search(r"check_spares: reach ([\d.]+) um", output).group(1))
+        self.assertAlmostEqual(reach, brute_force_reach(self.layout), places=2)
+        print(f"  reach {reach:.2f} um, as member by member")
+
+    def test_cluster_removed_fails(self):
+        layout = copy.deepcopy(self.layout)
+        for name in [name for name in layout["components"] if name.startswith("spare_c01_")]:
+            del layout["components"][name]
+        layout["nets"] = {net: [pin for pin in pins if not pin[0].startswith("spare_c01_")]
+                          for net, pins in layout["nets"].items()}
+        self.check_fails(layout, "removed", "spare_c01_nand2 (c01) missing from the DEF",
+                         "cluster c01 incomplete (6 missing of 6 members)", "tie net spare_c01_low not driven")
+
+    def test_spare_resized_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["components"]["spare_c02_nand2"][0] = "NAND2x2_ASAP7_75t_R"
+        self.check_fails(layout, "resized", "spare_c02_nand2 is NAND2x2_ASAP7_75t_R, recorded NAND2x1_ASAP7_75t_R",
+                         "cluster c02 incomplete (1 faulty of 6 members)")
+
+    def test_spare_moved_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["components"]["spare_c03_inv_1"][2] += 216
+        self.check_fails(layout, "moved", "spare_c03_inv_1 at (85.106, 19.440), recorded (84.890, 19.440)",
+                         "cluster c03 incomplete")
+
+    def test_spare_flipped_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["components"]["spare_c03_tiehi"][4] = "N"
+        self.check_fails(layout, "flipped", "spare_c03_tiehi oriented N, recorded FS")
+
+    def test_spare_released_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["components"]["spare_c01_inv_0"][1] = "PLACED"
+        self.check_fails(layout, "released", "spare_c01_inv_0 is PLACED, not FIXED")
+
+    def test_input_on_logic_net_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["nets"]["spare_c00_low"].remove(("spare_c00_nand2", "B"))
+        layout["nets"]["n3"].append(("spare_c00_nand2", "B"))
+        self.check_fails(layout, "input", "spare_c00_nand2 input B on net n3, not on spare_c00_low")
+
+    def test_output_driving_logic_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["nets"]["n4"].remove(("u5", "A"))
+        layout["nets"]["eco_fix"] = [("spare_c02_inv_0", "Y"), ("u5", "A")]
+        self.check_fails(layout, "output", "spare_c02_inv_0 output Y drives net eco_fix (u5 A)")
+
+    def test_output_to_port_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["nets"]["spare_flop_out"] = [("spare_c01_flop", "QN"), ("PIN", "data_out")]
+        self.check_fails(layout, "port", "spare_c01_flop output QN drives net spare_flop_out (port data_out)")
+
+    def test_tie_net_with_logic_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["nets"]["n6"].remove(("u7", "A"))
+        layout["nets"]["spare_c03_low"].append(("u7", "A"))
+        self.check_fails(layout, "tie", "tie net spare_c03_low also carries u7 A", "cluster c03 incomplete")
+
+    def test_open_output_passes(self):
+        layout = copy.deepcopy(self.layout)
+        layout["nets"]["spare_open"] = [("spare_c01_nand2", "Y")]
+        returncode, output = self.check(layout, "open")
+        self.assertEqual(returncode, 0, output)
+
+    def test_cell_beyond_reach_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["components"]["u8"][2] = 140000
+        self.check_fails(layout, "reach", f"reach {brute_force_reach(layout):.2f} um from u8 to cluster c03 above the "
+                                          "limit of 30 um (1 logic cells beyond)")
+
+    def test_reach_to_farthest_member_fails(self):
+        # The cell is 29.5 um from the cluster's centre, but its tie-low cell is 30.59 um away
+        layout = copy.deepcopy(self.layout)
+        layout["components"]["u8"][2] = 110000
+        self.check_fails(layout, "farthest", "reach 30.59 um from u8 to cluster c03 above the limit of 30 um")
+
+    def test_spare_on_chain_fails(self):
+        chains = self.write("chains.tsv", "chain\tposition\tinstance\tcell\tclock\tinverts\n"
+                                          "0\t0\tu1\tSDFHx1_ASAP7_75t_R\tclk\t1\n"
+                                          "0\t1\tspare_c00_flop\tSDFHx1_ASAP7_75t_R\tclk\t1\n")
+        self.check_fails(self.layout, "chain", "spare_c00_flop is on scan chain 0", options=("--chains", chains))
+
+    def test_too_few_clock_gates_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["components"]["spare_c00_icg"][0] = "INVx1_ASAP7_75t_R"
+        self.check_fails(layout, "gates", "0 of 4 clusters hold a clock gate, at least 1 needed")
+
+    def test_unknown_master_fails(self):
+        layout = copy.deepcopy(self.layout)
+        layout["components"]["u3"][0] = "XOR2x1_ASAP7_75t_R"
+        self.check_fails(layout, "master", "no LEF view of XOR2x1_ASAP7_75t_R (1 cells)")
+
+    def test_unreadable_lines_fail(self):
+        good = def_text(self.layout)
+        record = self.write("garbled.tsv", record_text(self.layout))
+        cases = [(good.replace("      NEW M3", "      ( u9 A\n      NEW M3", 1), "wiring line not understood: '( u9 A'"),
+                 (good.replace("PLACED ( 2000 5400 ) N", "PLACED ( 2000 ) N", 1), "placement of u1 not understood"),
+                 (good.replace("( u2 A )", "( u2 A", 1), "connection not understood: '( u2 A'")]
+        for number, (text, message) in enumerate(cases):
+            self.assertNotEqual(text, good)
+            def_file = self.write(f"garbled_{number}.def", text)
+            returncode, output = run(def_file, "--record", record, "--lef", self.lef, label=f"garbled_{number}")
+            self.assertEqual(returncode, 1, output)
+            self.assertRegex(output, rf"FAIL DEF .*garbled_{number}.def: line \d+: {re.escape(message)}")
+            print(f"  {failures_of(output)[0]}")
+
+    def test_missing_inputs_fail(self):
+        def_file = self.write("good.def", def_text(self.layout))
+        empty = self.write("empty.tsv", "")
+        header = self.write("header.tsv", "cluster\tinstance\tmaster\tx_um\ty_um\torient\ttie_net\n")
+        for record, text in [(os.path.join(self.folder, "none.tsv"), "none.tsv missing or empty"),
+                             (empty, "empty.tsv missing or empty"), (header, "lists no spare cells")]:
+            returncode, output = run(def_file, "--record", record, "--lef", self.lef,
+                                     label=os.path.basename(record))
+            self.assertEqual(returncode, 1, output)
+            self.assertIn(text, output)
+        returncode, output = run(os.path.join(self.folder, "none.def"), "--record", header, "--lef", self.lef,
+                                 label="none.def")
+        self.assertEqual(returncode, 1, output)
+        self.assertIn("none.def missing or empty", output)
+
+
+def other_drive(master, masters):
+    """Another drive of the same function with the same pins, such as NAND2x2 for NAND2x1"""
+    match = re.match(r"^(\w+?)x(\w+?)(_ASAP7\w*)$", master)
+    if not match:
+        return None
+    for other in sorted(masters):
+        found = re.match(r"^(\w+?)x(\w+?)(_ASAP7\w*)$", other)
+        if found and found.group(1, 3) == match.group(1, 3) and other != master \
+                and masters[other] == masters[master]:
+            return other
+    return None
+
+
+def lef_pins(paths):
+    masters = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1", text, re.M | re.S):
+            masters[match.group(1)] = sorted(re.findall(r"^\s*PIN (\S+)", match.group(2), re.M))
+    return masters
+
+
+@unittest.skipUnless(os.environ.get("SPARE_DEF"), "SPARE_DEF not set")
+class RealLayout(unittest.TestCase):
+    def setUp(self):
+        missing = [name for name in ("SPARE_RECORD", "SPARE_LEFS", "SPARE_WORK") if not os.environ.get(name)]
+        self.assertFalse(missing, f"SPARE_DEF is set, but not {', '.join(missing)}")
+        self.def_file = os.environ["SPARE_DEF"]
+        self.record = os.environ["SPARE_RECORD"]
+        self.lefs = os.environ["SPARE_LEFS"].split()
+        self.work = os.environ["SPARE_WORK"]
+        os.makedirs(self.work, exist_ok=True)
+        with open(self.record) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            self.rows = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in handle if line.strip()]
+        self.assertTrue(self.rows, f"{self.record} lists no spare cells")
+
+    def faulty_copy(self, name, drop=None, swap=None):
+        """Copy the DEF without one cluster's cells and pins, or with one spare's master swapped"""
+        path = os.path.join(self.work, name)
+        section, dropping = None, False
+        connection = re.compile(r"\(\s*" + re.escape(drop) + r"\S+\s+\S+\s*\)\s*") if drop else None
+        removed = changed = 0
+        with open(self.def_file) as source, open(path + ".body", "w") as target:
+            for line in source:
+                words = line.split()
+                if words[:1] in (["COMPONENTS"], ["NETS"]):
+                    section = words[0]
+                elif words[:1] == ["END"]:
+                    section = None
+                elif section == "COMPONENTS":
+                    if words[:1] == ["-"]:
+                        dropping = bool(drop) and words[1].startswith(drop)
+                        removed += dropping
+                        if swap and words[1] == swap[0]:
+                            self.assertEqual(words[2], swap[1])
+                            line = line.replace(f" {swap[1]}", f" {swap[2]}", 1)
+                            changed += 1
+                    if dropping:
+                        dropping = ";" not in words
+                        continue
+                elif section == "NETS" and connection:
+                    line = connection.sub("", line)
+                target.write(line)
+
+        # Correct the component count
+        with open(path + ".body") as source, open(path, "w") as target:
+            for line in source:
+                if line.startswith("COMPONENTS "):
+                    line = f"COMPONENTS {int(line.split()[1]) - removed} ;\n"
+                target.write(line)
+        os.remove(path + ".body")
+        print(f"  wrote {path}: {removed} components removed, {changed} masters changed")
+        return path
+
+    def test_real_layout_and_faults(self):
+        returncode, output = run(self.def_file, "--record", self.record, "--lef", *self.lefs, label="real")
+        print("\n".join(line for line in output.splitlines() if "reach" in line or "check_spares: PASS" in line
+                        or line.startswith("  FAIL")))
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: PASS", output)
+
+        # Remove the first cluster
+        cluster = sorted({row["cluster"] for row in self.rows})[0]
+        members = sum(row["cluster"] == cluster for row in self.rows)
+        removed = self.faulty_copy(f"removed_{cluster}.def", drop=f"spare_{cluster}_")
+        returncode, output = run(removed, "--record", self.record, "--lef", *self.lefs, label=f"removed_{cluster}")
+        failures = failures_of(output)
+        print("\n".join(f"  {line}" for line in failures[:4] + failures[-3:]))
+        self.assertEqual(returncode, 1, output)
+        self.assertIn(f"cluster {cluster} incomplete ({members} missing of {members} members)", failures)
+
+        # Change one spare to another drive
+        masters = lef_pins(self.lefs)
+        row = next((row for row in self.rows if other_drive(row["master"], masters)), None)
+        self.assertIsNotNone(row, "no recorded master has another drive in the LEFs")
+        other = other_drive(row["master"], masters)
+        resized = self.faulty_copy("resized.def", swap=(row["instance"], row["master"], other))
+        returncode, output = run(resized, "--record", self.record, "--lef", *self.lefs, label="resized")
+        failures = failures_of(output)
+        print("\n".join(f"  {line}" for line in failures))
+        self.assertEqual(returncode, 1, output)
+        self.assertIn(f"{row['instance']} is {other}, recorded {row['master']}", failures)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
