@@ -58,7 +58,7 @@ model-test:
 	python3 tests/test_final_checks.py
 	python3 tests/test_macro_power_views.py
 	python3 tests/test_compare_abstract.py
-	python3 tests/test_check_spares.py
+	python3 tests/test_check_spares.py SmallLayout
 
 # Run the bench and mutants through sign-off
 # Each partial run writes to a folder of its own, since a run empties its folder first. Sign-off reads the

@@ -346,7 +346,6 @@ def lef_pins(paths):
     return masters
 
 
-@unittest.skipUnless(os.environ.get("SPARE_DEF"), "SPARE_DEF not set")
 class RealLayout(unittest.TestCase):
     def setUp(self):
         missing = [name for name in ("SPARE_RECORD", "SPARE_LEFS", "SPARE_WORK") if not os.environ.get(name)]
