@@ -15,13 +15,15 @@ UNITS = [
     ("Check lanes", 0x3a6fc4, ["gen_lane"]),
     ("Permutation network", 0xf0a020, ["u_perm_net", "u_perm_table"]),
     ("Message and check state", 0x2e9e4e, ["u_msg_mem", "u_check_mem", "u_frame_ctrl"]),
-    ("Demapper and symbol store", 0x9b59c6, ["u_sym_in", "u_demapper", "u_llr_pack", "u_sym_store"]),
+    ("Demapper and symbol store", 0x9b59c6, ["u_sym_in", "u_demapper", "u_sym_store"]),
+    ("LLR packer", 0x8c5a2b, ["u_llr_pack"]),
     ("Recovery and output", 0xd83c30, ["u_recovery", "u_dec_out"]),
     ("AXI", 0x20b8c0, ["u_axi_regs"]),
     ("Other (clock tree, buffers)", 0x505050, ["u_core_reset_sync", "u_axi_reset_sync"]),
     ("Fill and taps", 0xe2e2e2, []),
+    ("Spare cells", 0xe6007e, []),
 ]
-OTHER, FILL = 6, 7
+OTHER, FILL, SPARE = 7, 8, 9
 INTERFACES = [
     ("symbol input", 0x7a2fa8, r"sym_"),
     ("decoded output", 0xb01c10, r"dec_"),
@@ -33,9 +35,11 @@ HIERARCHY = re.compile(r"(gen_lane|u_\w+?)(\\?\[\d+\\?\])?[./]")
 FLOW_BUFFERS = re.compile(r"(hold|rebuffer|split|load_slew|max_cap|max_length|wire|input|output|clkbuf|clkload|delay"
                           r"|scan_lockup|scan_port_buffer)\d")
 FILL_MASTERS = re.compile(r"(FILLER|DECAP|TAPCELL)")
+SPARES = re.compile(r"spare_([^_]+)_")
+CLUSTER_MARGIN = 1.0
 FANOUT_LIMIT = 16
 ADVANCE, LEADING = 0.85, 1.3
-DIE, FRAME, WORDS = 50, 51, 52
+DIE, FRAME, WORDS, CLUSTERS = 50, 51, 52, 53
 
 
 def read_def(def_file):
@@ -106,19 +110,23 @@ def assign_units(components, nets):
     for name, master, *_ in components:
         if FILL_MASTERS.match(master):
             units[name] = FILL
+        elif SPARES.match(name):
+            units[name] = SPARE
         elif unit_of(name) is not None:
             units[name] = unit_of(name)
 
     # Spread the units over the numbered gates
     # Synthesis keeps the RTL path only in the names of flops and of cells instantiated in the RTL (clock gates,
     # macros), and numbers every other gate. Each gate takes the unit most of its nearest named neighbours have.
-    # Nets of high fanout, such as resets, enables and scan enables, join units and are left out.
+    # Nets of high fanout, such as resets, enables and scan enables, join units and are left out. Spare cells
+    # neither vote nor take a vote, so that an ECO wire to a spare cannot pull it into a unit.
     neighbours = defaultdict(list)
     for cells in nets:
+        cells = [cell for cell in cells if units.get(cell) != SPARE]
         if len(cells) <= FANOUT_LIMIT:
             for cell in cells:
                 neighbours[cell].append(cells)
-    frontier = [name for name, unit in units.items() if unit != FILL]
+    frontier = [name for name, unit in units.items() if unit not in (FILL, SPARE)]
     named = len(frontier)
     while frontier:
         votes = defaultdict(Counter)
@@ -130,12 +138,12 @@ def assign_units(components, nets):
         for cell, count in votes.items():
             units[cell] = count.most_common(1)[0][0]
         frontier = list(votes)
-    inferred = sum(unit != FILL for unit in units.values()) - named
+    inferred = sum(unit not in (FILL, SPARE) for unit in units.values()) - named
     print(f"render_units: {named} cells named by unit, {inferred} placed in one by their neighbours")
 
     # Show the flow's own buffers apart
     for name, *_ in components:
-        if FLOW_BUFFERS.match(name) or name not in units:
+        if (FLOW_BUFFERS.match(name) or name not in units) and units.get(name) != SPARE:
             units[name] = OTHER
     return units
 
@@ -200,6 +208,7 @@ def main():
     picture.dbu = 0.001
     canvas = picture.create_cell("units")
     macros = []
+    clusters = defaultdict(kdb.DBox)
     for name, master, x, y, orientation in components:
         if master not in sizes:
             print(f"render_units: FAIL: no LEF size for {master} of {name}")
@@ -214,6 +223,12 @@ def main():
             canvas.shapes(picture.layer(FRAME, 0)).insert(box)
         else:
             canvas.shapes(picture.layer(units[name], 0)).insert(box)
+        if units[name] == SPARE:
+            clusters[SPARES.match(name).group(1)] += box
+
+    # Mark each spare cluster with a box around its cells, which are too small to see at this scale
+    for box in clusters.values():
+        canvas.shapes(picture.layer(CLUSTERS, 0)).insert(box.enlarged(CLUSTER_MARGIN, CLUSTER_MARGIN))
     counts = Counter(units[name] for name, *_ in components)
     for index, (title, _, _) in enumerate(UNITS):
         print(f"render_units: {counts[index]:6d} {title}")
@@ -223,7 +238,7 @@ def main():
     for name, box in macros:
         for text in label(name, box, 3.0):
             words.insert(text)
-    print(f"render_units: {len(macros)} macros")
+    print(f"render_units: {len(macros)} macros, {counts[SPARE]} spare cells in {len(clusters)} clusters")
 
     # Mark each pin outward from its die edge
     canvas.shapes(picture.layer(DIE, 0)).insert(die)
@@ -245,23 +260,26 @@ def main():
     print("render_units: pins " + ", ".join(f"{count} {edge}" for edge, count in sorted(marked.items())))
 
     # Draw the legend under the die, cells in two rows and pins in one
-    cells = [(title, index) for index, (title, _, _) in enumerate(UNITS)]
+    cells = [(title, CLUSTERS if index == SPARE else index) for index, (title, _, _) in enumerate(UNITS)]
     ports = [(title, 40 + index) for index, (title, _, _) in enumerate(INTERFACES)]
     size, pitch, indent = 2.5, 4.4, 12
-    for row, (heading, entries) in enumerate([("Cells", cells[:4]), ("", cells[4:]), ("Pins", ports)]):
+    for row, (heading, entries) in enumerate([("Cells", cells[:5]), ("", cells[5:]), ("Pins", ports)]):
         y = die.bottom - 7 - (row + 0.5) * pitch
         left = die.left - 5
         column = (die.width() + 10 - indent) / len(entries)
-        for number, (title, layer) in enumerate([(heading, None)] + entries):
-            if not title:
-                continue
-            x = left if layer is None else left + indent + (number - 1) * column
-            if layer is not None:
-                canvas.shapes(picture.layer(layer, 0)).insert(kdb.DBox(x, y - size / 2, x + size, y + size / 2))
-                x += size + 1
-            text = kdb.DText(title, kdb.DTrans(kdb.DVector(x, y)))
+        if heading:
+            text = kdb.DText(heading, kdb.DTrans(kdb.DVector(left, y)))
             text.size, text.valign = size, 1
             words.insert(text)
+
+        # Step by a column, or further where a long title would run into the next
+        x = left + indent
+        for title, layer in entries:
+            canvas.shapes(picture.layer(layer, 0)).insert(kdb.DBox(x, y - size / 2, x + size, y + size / 2))
+            text = kdb.DText(title, kdb.DTrans(kdb.DVector(x + size + 1, y)))
+            text.size, text.valign = size, 1
+            words.insert(text)
+            x += max(column, size + 1 + (len(title) + 2) * ADVANCE * size)
 
     # Colour the layers, later entries drawn on top
     view = klay.LayoutView()
@@ -277,6 +295,7 @@ def main():
     styles = [(FILL, UNITS[FILL][1], UNITS[FILL][1], 0, 0)]
     styles += [(index, colour, colour, 0, 0) for index, (_, colour, _) in enumerate(UNITS[:FILL])]
     styles += [(20 + index, blend(colour, 0.3), blend(colour, 0.3), 0, 0) for index, (_, colour, _) in enumerate(UNITS)]
+    styles += [(CLUSTERS, UNITS[SPARE][1], 0x000000, 0, 1), (SPARE, UNITS[SPARE][1], UNITS[SPARE][1], 0, 0)]
     styles += [(FRAME, 0, 0x202020, 1, 2), (DIE, 0, 0x404040, 1, 1), (WORDS, 0x000000, 0x000000, 0, 0)]
     styles += [(40 + index, colour, colour, 0, 0) for index, (_, colour, _) in enumerate(INTERFACES)]
     for number, fill, frame, dither, width in styles:
