@@ -10,6 +10,7 @@ import sys
 from scan_shift import plain_name, read_netlist
 
 FLOP = re.compile(r"^SDF([HL])x")
+TIE_LOW = re.compile(r"^TIELO")
 LATCH = re.compile(r"^D([HL])Lx")
 INVERTING = re.compile(r"^(INV|CKINV)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -231,6 +232,7 @@ def write_table(path, description):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     for row in rows:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines += ["", f"Spare flops, off the chains with every input tied low: {len(description['spare_flops'])}"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -267,13 +269,27 @@ def main():
 
     # Check that every scan flop is on exactly one chain
     on_chains = collections.Counter(e["instance"] for chain in chains for e in chain["elements"] if e["kind"] == "flop")
-    all_flops = {name for name, (cell, _) in netlist.instances.items() if FLOP.match(cell)}
+    all_flops = {name for name, (cell, _) in netlist.instances.items()
+                 if FLOP.match(cell) and not name.startswith("spare_")}
     twice = [name for name, count in on_chains.items() if count > 1]
     left = sorted(all_flops - set(on_chains))
     if twice or left:
         raise SystemExit(f"write_scan_description: {len(left)} scan flops on no chain ({', '.join(left[:3])}), "
                          f"{len(twice)} on two")
-    say(f"all {len(all_flops)} scan flops are on the chains")
+    say(f"all {len(all_flops)} functional scan flops are on the chains")
+
+    # Check that the spare flops stay off the chains with every input tied low
+    spares = sorted(name for name, (cell, _) in netlist.instances.items()
+                    if FLOP.match(cell) and name.startswith("spare_"))
+    loose = []
+    for name in spares:
+        drivers = {netlist.drivers.get(netlist.net(name, pin), (None, None))[0] for pin in ("D", "SI", "SE", "CLK")}
+        driver = drivers.pop() if len(drivers) == 1 else None
+        if name in on_chains or driver is None or not TIE_LOW.match(netlist.cell(driver)):
+            loose.append(name)
+    if loose:
+        raise SystemExit(f"write_scan_description: {len(loose)} spare flops not tied low off the chains, first {loose[0]}")
+    say(f"{len(spares)} spare flops off the chains, each with its inputs tied low")
 
     # Derive the controls
     # Shift takes the held ports of the shift mode's constraints. Capture keeps every hold but scan_en, so that
@@ -308,7 +324,7 @@ def main():
     # Write the description and its table
     description = {"design": "ldpc_decoder", "netlist": args.netlist,
                    "written_by": "scripts/write_scan_description.py",
-                   "controls": {"shift": shift, "capture": capture}, "chains": chains}
+                   "controls": {"shift": shift, "capture": capture}, "chains": chains, "spare_flops": spares}
     with open(args.json, "w") as handle:
         json.dump(description, handle, indent=1)
         handle.write("\n")
