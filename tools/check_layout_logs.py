@@ -24,12 +24,25 @@ RULES = [
     ("check did not finish", re.compile(r"^Error: |\[ERROR (?:ORD|ODB|STA)-\d+\]")),
 ]
 FINISHED = re.compile(r"^check_placed: \d+ failed$")
+UNCLOCKED = re.compile(r"^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.")
+
+
+def unclocked_pins(lines, number):
+    """Pins that check_setup -verbose lists under its unclocked register warning"""
+    pins = []
+    for line in lines[number:]:
+        if not line.startswith("  ") or not line.strip():
+            break
+        pins.append(line.strip())
+    return pins
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("check_logs", nargs="+", help="logs of the placed design checks, one for each mode")
     parser.add_argument("--flow-logs", nargs="*", default=[], help="logs of the flow's stages")
+    parser.add_argument("--unclocked-allowed", type=re.compile,
+                        help="pins that may be unclocked, such as tied clock pins of spare flops")
     args = parser.parse_args()
 
     found = {}
@@ -44,6 +57,13 @@ def main():
         if path in args.check_logs and not any(FINISHED.match(line) for line in lines):
             found.setdefault("check did not finish", []).append(f"{path}: no closing line")
         for number, line in enumerate(lines, start=1):
+            # Pass unclocked pins that are all allowed, each listed by name
+            match = UNCLOCKED.match(line)
+            if match and args.unclocked_allowed:
+                pins = unclocked_pins(lines, number)
+                if len(pins) == int(match.group(1)) and all(args.unclocked_allowed.match(pin) for pin in pins):
+                    print(f"check_layout_logs: {path}:{number}: {len(pins)} unclocked pins, all allowed")
+                    continue
             for fault, pattern in RULES:
                 if pattern.search(line):
                     found.setdefault(fault, []).append(f"{path}:{number}: {line.strip()}")

@@ -4,7 +4,7 @@ comma := ,
 space := $() $()
 
 # Scan a layout check's logs for faults
-LAYOUT_LOG_CHECK = python3 tools/check_layout_logs.py
+LAYOUT_LOG_CHECK = python3 tools/check_layout_logs.py --unclocked-allowed '^spare_c[0-9]+_flop/CLK$$'
 
 # Simulate a netlist for the scan shift test
 # Cell models run without their specify blocks, whose zero-delay checks would only set notifiers.
