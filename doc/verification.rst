@@ -499,6 +499,31 @@ gate on ``sym_valid`` alone, which only the run
 ``last`` shows. No run checks the new gates' test enables, which the scan
 shift through every chain of the final netlist covers.
 
+Release 1.3 spare cells
+-----------------------
+
+Release 1.3 changes neither the RTL nor the bench. Its netlists carry the
+spare cells, whose inputs are tied low and whose outputs are open, so the
+equivalence proof of the placed netlist with the RTL pairs the same
+registers and needs no change: it proves the netlist with its 40 spare
+flops equal. The scan shift through every chain of the placed and the final
+netlist runs the 12,565 functional flops, and the floorplan check and the
+views' scan description require every spare flop off the chains with D, SI,
+SE and CLK on a tie-low net. A netlist with one spare flop's SE moved to
+``scan_en`` fails the scan description, and a DEF with one spare flop's SE
+on the scan enable net fails the floorplan check's test case.
+
+``make spare-census`` holds the final DEF to the spare record that the flow
+writes: the census by master and cluster, every spare in its place with its
+master, inputs on its cluster's tie net, outputs open, and a whole cluster
+within 30 um of every placed logic cell. Its test on small layouts fails on
+a removed cluster, a resized, moved or flipped spare, an input on a logic
+net, an output that drives a cell or a port, a logic cell out of reach, a
+spare on a scan chain and a line that it cannot read. ``make spare-faults``
+takes the final DEF and fails the check on a copy without one cluster and
+on a copy with one spare flop resized to SDFHx2, and both run among
+``make signoff``'s own checks.
+
 Demapper lane unit run
 ----------------------
 
