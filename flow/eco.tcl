@@ -32,21 +32,25 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # Decide whether anything needs mending
-# Setup and hold must meet at both corners, and slew and capacitance their limits.
+# Setup and hold must clear their margins at both corners, and slew and capacitance their limits. The hold
+# margin is the release's 10 ps goal and 4 ps more, since sign-off counts a port's budget from the early
+# arrival at one register near the mean, which read a port path's hold 2.6 ps lower than this timing does.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" $setup $hold $limits]
 
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
     # Repair in place
     # Fillers come out first, so that new cells find room. Nets that change are rerouted incrementally, and
     # the rest of the routing stays.
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 10
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1

@@ -125,8 +125,13 @@ ECO_FILL_CELLS = $(foreach flavour,L R SL,$(addsuffix $(flavour),FILLERxp5_ASAP7
 
 eco: $(FLOW_RESULTS)/7_eco.gds
 
+# The margins are the release's goals of 10 ps, and 4 ps more for hold (flow/eco.tcl says why)
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 14
+
 $(FLOW_RESULTS)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef
 	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=constraints/flow.sdc ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_OUT=$(FLOW_RESULTS)/7_eco PLATFORM_DIR=$(PLATFORM_COPY) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	    $(LAYOUT_TCL) flow/eco.tcl > $(FLOW_WORK)/eco.log || { tail -n 20 $(FLOW_WORK)/eco.log; exit 1; }
 	grep '^eco:' $(FLOW_WORK)/eco.log
