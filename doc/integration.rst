@@ -6,11 +6,12 @@ M1 to M7. The chip carries 32 copies, four for each port of the octal PHY,
 and each copy takes one frame every 1,408 cycles of its 1.1 GHz core clock.
 This page lists what you need to place, connect, power, time and test the
 block at the chip level. Ports, registers and frame formats are in the
-interface description. Release 1.2 hands off the database of run 029, a
-new layout of release 1.1's function with clock gating by valid data. It
-replaces release 1.1 in the chip as it stands: the outline, pins, supply
-bumps, grid and port budgets are the same. Every figure on this page is
-release 1.2's, and the release notes give those of releases 1.0 and 1.1.
+interface description. Release 1.3 hands off the database of run 032,
+release 1.2's function laid out again with spare cells for metal-only
+ECOs on the production masks. It replaces release 1.2 in the chip as it stands:
+the outline, pins, supply bumps, grid and port budgets are the same. Every
+figure on this page is release 1.3's, and the release notes give those of
+the earlier releases.
 
 Outline and placement
 ---------------------
@@ -18,7 +19,7 @@ Outline and placement
 The die is 242.838 x 153.900 um (37,373 um2), with a core of 238.518 x
 149.580 um inset by 2.16 um on every side. The core is 1.6:1 and was sized
 for 46% utilization at the floorplan from the first netlists. The outline
-has stayed fixed since, and release 1.2's netlist fills 46.4% of the core
+has stayed fixed since, and release 1.3's netlist fills 46.4% of the core
 at the floorplan.
 
 Place the block in its own orientation (R0) on the package's bump lattice,
@@ -81,20 +82,21 @@ so timing the views alone does not cover this rule.
 
 Each Liberty view carries the insertion delay from the clock pin to the
 block's registers as its minimum and maximum clock tree paths. The table
-gives the rising edge with a 20 ps transition at the pin, and the mean
-arrival at the registers from which sign-off counted the port budgets. The
+gives them for a rising edge with a 20 ps transition at the pin, and the
+mean arrival at the registers, halfway between their early and late
+arrival, from which the numeric SDC files count the port delays. The
 earliest ``clk`` sinks are the memories, which are clocked ahead of the
 registers to meet their hold requirement.
 
 =============== ======== ================ ================ ================
-clock           corner   earliest         latest           mean at sign-off
+clock           corner   earliest         latest           mean
 =============== ======== ================ ================ ================
-``clk``         SS       197.7 ps         332.7 ps         284.0 ps
-``clk``         TT       148.3 ps         242.4 ps         204.3 ps
-``clk``         FF       115.9 ps         191.6 ps         159.5 ps
-``s_axi_aclk``  SS       281.4 ps         300.6 ps         291.0 ps
-``s_axi_aclk``  TT       205.1 ps         218.8 ps         209.0 ps
-``s_axi_aclk``  FF       158.8 ps         170.5 ps         161.3 ps
+``clk``         SS       179.8 ps         349.1 ps         321.9 ps
+``clk``         TT       129.1 ps         254.7 ps         229.9 ps
+``clk``         FF       100.7 ps         201.0 ps         178.9 ps
+``s_axi_aclk``  SS       334.0 ps         348.7 ps         340.9 ps
+``s_axi_aclk``  TT       237.9 ps         249.7 ps         241.2 ps
+``s_axi_aclk``  FF       181.5 ps         192.3 ps         184.0 ps
 =============== ======== ================ ================ ================
 
 Both clocks run at 100 MHz, in phase, in scan shift.
@@ -130,8 +132,9 @@ other ports     50% of their period    resets bounded only by their synchronizer
 Power
 -----
 
-The block draws 43.7 mW at TT on the workload (43.709 mW in run 029,
-against 46.98 mW in releases 1.0 and 1.1), of which the ten memories take
+The block draws 43.3 mW at TT on the workload (43.314 mW in run 032,
+against 43.709 mW in release 1.2 and 46.98 mW in releases 1.0 and 1.1), of
+which the ten memories take
 18.9 mW, the specification's figure for them, since the kit's memory views
 carry only a placeholder. Every supply current returns through VSS, so both
 rails carry the same 62 mA at 0.7 V. The workload keeps the decoder busy,
@@ -152,15 +155,15 @@ M7    vertical   16.60%
 ===== ========== ============
 
 With the 12 bumps of each net as ideal sources, the block's own static drop
-is 1.73% on VDD and 1.91% on VSS, against the limit of 3% for each rail.
+is 1.73% on VDD and 2.01% on VSS, against the limit of 3% for each rail.
 That limit is the block's share of the chip's budget, so the chip's own drop
 from its supply to the bumps adds to these figures.
 
 Test
 ----
 
-Every flop except those of the two reset synchronizers is a scan flop on one
-of 16 chains, ``scan_in[i]`` to ``scan_out[i]``. To shift, hold
+Every functional flop except those of the two reset synchronizers is a scan
+flop on one of 16 chains, ``scan_in[i]`` to ``scan_out[i]``. To shift, hold
 ``test_mode`` and ``scan_en`` high and run both clocks at 100 MHz in phase.
 ``test_mode`` bypasses the reset synchronizers, so each reset follows its
 pin, and it opens every clock gate. For capture, lower ``scan_en`` and keep
@@ -181,13 +184,113 @@ the other ten of 0 to 13  785    inverted  ``clk`` (785)
 15                        786    true      ``clk`` (743), lockup latch, ``s_axi_aclk`` (43)
 ========================= ====== ========= ===========================================
 
-Release 1.2's chains were stitched anew, so their lengths, polarity and
-order differ from release 1.1's, where chains 5 and 10 had 786 flops and
-chain 15 had 788. A chip's test program for release 1.1 must take release
-1.2's scan description.
+Release 1.3's chains keep release 1.2's lengths, polarity and clock domain
+split, but the clock tree stage deals the flops to the chains by leaf of a
+new tree, so which flops each chain holds, and their order, differ from
+release 1.2's. A chip's test program for release 1.2 must take release
+1.3's scan description. The 40 spare flops are on no chain.
 
 ``ldpc_decoder_scan.txt`` and ``.json`` in the hand-off views give every
 chain, and the JSON file every element in shift order.
+
+Spare cells
+-----------
+
+Release 1.3 carries 40 clusters of spare cells, 660 cells in all (1.26% of
+the 52,451 placed cells and 0.90% of their area), for metal-only ECOs on
+the production masks. Each cluster holds the kinds of cell that the block's
+logic uses most, at its main threshold voltage (RVT, 85% of the
+synthesized cells) and a small drive:
+
+============== ===== ====================================================================
+cell           count reason, from the synthesized netlist's 44,634 cells
+============== ===== ====================================================================
+``INVx1``      2     the most common gate (7,081 inverters)
+``AO32x1``     1     the most common complex gate (6,469)
+``OAI22x1``    1     1,868 in the netlist
+``AOI22x1``    1     the basic AND-OR-invert, rare in the netlist (2) but general
+``OR2x2``      1     1,676 (the library's smallest OR2)
+``OA22x2``     1     1,515 (the smallest OA22)
+``AO21x1``     1     1,135
+``NAND2x1``    1     425, and the base of any small fix
+``NOR2x1``     1     467
+``XOR2x1``     1     841 XOR2 and 831 XNOR2 in the parity and sign logic
+``XNOR2x1``    1
+``BUFx2``      1     the repair steps' buffer, for a timing or hold fix
+``SDFHx1``     1     the block's register (12,565 scan flops)
+``TIELOx1``    1     holds every spare input of its cluster
+``TIEHIx1``    1     a constant 1 for a fix, its output open
+``ICGx1``      1     the block's clock gate (75 in the netlist), in every other cluster
+============== ===== ====================================================================
+
+Full adders (1,432 in the netlist) are left out, since a cluster's XOR2,
+XNOR2 and AO gates build one. The clusters stand on a staggered pattern:
+rows of clusters 21.6 um apart, clusters 43.2 um apart along a row, and
+every other row shifted by 21.6 um, so that the pattern reaches any point
+within 21.6 um of a cluster's centre. A cluster's cells take free sites
+within 5 um of its place after detailed placement, so no logic cell moved
+for them. No cluster stands in a memory's halo or within 3 um of a memory's
+pin edge, where the router brings the wires to the memory pins. The
+floorplan keeps no channel clear of logic: the channels between the memories
+hold the logic at their pins, so they hold clusters too. Where the pattern
+left a logic cell more than 27 um from a whole cluster, the flow added a
+cluster beside it (8 clusters, mainly along the south edge and in the
+channels between the check state memories).
+
+Every placed logic cell has a whole cluster within 26.7 um (Manhattan, from
+the cell's centre to the farthest cell of the cluster), against the
+specification's 30 um. ``make spare-census`` gives the census by master and
+by cluster and the reach, from the final DEF and the spare record that the
+flow wrote, and fails on a missing, moved or resized spare, an input off its
+cluster's tie net or an output that drives anything.
+
+========= ======== ======== ======= ========= ======== ======== =======
+cluster   x (um)   y (um)   gate    cluster   x (um)   y (um)   gate
+========= ======== ======== ======= ========= ======== ======== =======
+c00       56.6     12.2     yes     c20       56.6     98.4     yes
+c01       186.2    12.0     no      c21       99.8     98.4     no
+c02       229.4    12.2     yes     c22       143.0    98.7     yes
+c03       35.1     33.9     no      c23       186.2    98.4     no
+c04       78.4     33.8     yes     c24       229.4    98.5     yes
+c05       207.8    33.6     no      c25       45.4     120.0    no
+c06       121.4    39.1     yes     c26       121.3    119.7    yes
+c07       164.6    37.9     no      c27       197.3    120.0    no
+c08       13.4     55.4     yes     c28       50.1     141.6    yes
+c09       56.6     55.2     no      c29       100.8    141.6    no
+c10       100.3    55.2     yes     c30       142.0    141.8    yes
+c11       142.9    55.5     no      c31       192.7    141.8    no
+c12       186.2    54.8     yes     c32       208.6    4.2      yes
+c13       229.4    55.2     no      c33       163.8    3.9      no
+c14       35.0     77.0     yes     c34       136.5    16.9     yes
+c15       78.2     77.0     no      c35       104.4    18.4     no
+c16       121.0    77.0     yes     c36       122.7    149.0    yes
+c17       164.7    77.1     no      c37       79.5     3.9      no
+c18       207.8    77.0     yes     c38       146.3    120.7    yes
+c19       13.4     98.4     no      c39       31.5     3.9      no
+========= ======== ======== ======= ========= ======== ======== =======
+
+The places are the centres of each cluster's cells, from the die's
+south-west corner. Each spare is named ``spare_cNN_ROLE`` (for example
+``spare_c07_nand2``, ``spare_c06_flop``), and each cluster's tie net is
+``spare_cNN_low``. Every spare input is on its cluster's tie net and every
+spare output is open, so no spare switches. The spare flops are on no scan
+chain, with D, SI, SE and CLK tied low, and the scan figures under Test count
+only the functional flops.
+
+Metal-only ECOs
+---------------
+
+A fix after the base layers are made may change only M1 to M7 and the vias
+between them. No cell may be added, removed, moved, resized or swapped to
+another threshold voltage, spares included. A fix takes the spare inputs
+that it needs off their cluster's tie net, connects the spare outputs that
+it uses, and leaves every other spare input tied. A new register takes a
+cluster's ``SDFHx1`` with its CLK on a clock tree leaf net near it, and its
+SE and SI stay tied, so it stays off the scan chains. A new clock gate takes
+an ``ICGx1`` with its SE on ``test_mode``'s net, as the block's own clock
+gates have it. The fixed cells, the tree and every unchanged net keep their
+place and wiring, so the fix must be timed and signed off again on the
+routed database.
 
 Hand-off views
 --------------
@@ -232,8 +335,8 @@ The Liberty views' setup and hold arcs include the block's derates (1.05
 late, 0.95 early), while the clock-to-output and clock tree arcs do not
 (run 022). Derate the delay arcs at the top as you derate your own cells,
 and leave the setup and hold arcs as they are. Timed so, the views agree
-with the block's own timing within 1 ps at SS, TT and FF (runs 022, 025
-and 029). Each corner's view is written in a session that loads that corner
+with the block's own timing within 1 ps at SS, TT and FF (runs 022, 025,
+029 and 032). Each corner's view is written in a session that loads that corner
 alone. From release 1.1 the
 views carry no arcs for ``rst_n`` and ``s_axi_aresetn``, because both are
 asynchronous and enter their own synchronizers. Their rules are under

@@ -9,10 +9,51 @@ RUN=nnn`` for its views, since its database is release 1.0's with a functional E
 ======= ======== ============================================================== ================
 release commit   change                                                         signed off in
 ======= ======== ============================================================== ================
+1.3     this     spare cells for metal-only ECOs, memory hold at its cause      run 032
 1.2     953f48a  clock gating by valid data, logic power cut by 12%             runs 029, 030
 1.1     952dce8  SLVERR responses, as a functional ECO on release 1.0           runs 023, 026
 1.0     39e90ff  first release                                                  runs 020, 021
 ======= ======== ============================================================== ================
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with 40 clusters of spare cells in the base layers, so that a fault found after
+the production masks' base layers are made can be fixed in M1 to M7 and their vias alone. Its RTL and bench
+are release 1.2's, unchanged, and it is a drop-in replacement for release 1.2 in the chip: the same outline,
+pins, supply bumps, grid and port budgets, and the same frame interval and latency.
+
+Each cluster holds 16 cells (two inverters, NAND2, NOR2, AOI22, OAI22, AO32, OA22, OR2, AO21, XOR2, XNOR2, a
+buffer, a scan flop and a tie-low and tie-high cell), and every other one a clock gate as well, 660 cells in
+all. They stand on a staggered pattern over the standard-cell area, in free sites that detailed placement
+left, so that every placed logic cell has a whole cluster within 26.7 um, against the specification's 30 um.
+Every spare input is tied low in its own cluster, every spare output is open, the spares are fixed and kept
+from every repair step, and the spare flops are on no scan chain. The integration notes give the mix, the
+places and what a metal-only ECO may change.
+
+The clock tree stage now clocks the memories early enough for hold with an allowance for what routing takes,
+so that the 560 hold buffers on two message memories' data inputs in release 1.2 are gone. The ECO stage now
+mends hold up to the 10 ps goal with 4 ps to spare, since sign-off reads port paths' hold lower than the
+flow does (runs 031, 032).
+
+=================================== ============================ ============================
+figure                              release 1.2 (run 029)        release 1.3 (run 032)
+=================================== ============================ ============================
+power at TT on the workload         43.709 mW                    43.314 mW
+logic, without the memories         24.82 mW                     24.42 mW
+setup at SS, functional mode        +43.9 ps                     +30.7 ps
+hold at FF, both modes              +14.06 ps                    +16.73 ps
+static drop, worst rail             1.91%                        2.01%
+spare cells, clusters               none                         660, 40
+hold buffers                        2,306                        4,076
+placed cells, cell area             51,091, 8,731 um2            52,451, 8,859 um2
+scan flops, chains                  12,565 on 16                 12,565 on 16, 40 spare flops off them
+frame interval, latency             1,302, 2,499 cycles          1,302, 2,499 cycles
+bench, coverage, mutants            pass; 100%; 30/30, 19/20     pass; 100%; 30/30, 19/20
+=================================== ============================ ============================
+
+The scan chains keep their lengths, but the clock tree stage reorders them by leaf, so their order differs
+from release 1.2's (integration notes, section Test).
 
 Release 1.2
 -----------

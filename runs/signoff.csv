@@ -1,16 +1,16 @@
 name,figure,value
 ldpc_decoder,bench_frame_interval_cycles,1302
 ldpc_decoder,bench_latency_cycles,2499
-ldpc_decoder,cell_area_um2,8731.39
+ldpc_decoder,cell_area_um2,8859.45
 ldpc_decoder,core_area_um2,35677.5
 ldpc_decoder,die_area_um2,37372.8
 ldpc_decoder,excepted_endpoints,4
 ldpc_decoder,exceptions,10
-ldpc_decoder,hold_slack_ns,0.014059
+ldpc_decoder,hold_slack_ns,0.016731
 ldpc_decoder,max_delays_ns,2.727
 ldpc_decoder,period_ns,0.909
-ldpc_decoder,power_mw,43.7091
-ldpc_decoder,setup_slack_ns,0.043922
+ldpc_decoder,power_mw,43.3143
+ldpc_decoder,setup_slack_ns,0.030674
 ldpc_decoder,synth_cells,44634
 ldpc_decoder,timed_endpoints,53702
-ldpc_decoder,wire_length_um,463229
+ldpc_decoder,wire_length_um,466029
