@@ -55,6 +55,13 @@ bench, coverage, mutants            pass; 100%; 30/30, 19/20     pass; 100%; 30/
 The scan chains keep their lengths, but the clock tree stage reorders them by leaf, so their order differs
 from release 1.2's (integration notes, section Test).
 
+Release 1.2's layout picture by unit showed cells of the demapper's colour beside the north-east and
+north-west message memories, some 200 um from the symbol pins. They are the LLR packer's row and column
+registers (``u_llr_pack``, 720 registers and their gates), which the picture grouped with the demapper. They
+assemble the demapper's 48-bit beats into the 448-bit words that the message memories write, and the placer
+puts them at the memories that they load, so that a 48-bit bus crosses the die in place of the word. No
+register is far from its logic, and the picture now gives the LLR packer a colour of its own.
+
 Release 1.2
 -----------
 
