@@ -9,7 +9,7 @@ RUN=nnn`` for its views, since its database is release 1.0's with a functional E
 ======= ======== ============================================================== ================
 release commit   change                                                         signed off in
 ======= ======== ============================================================== ================
-1.3     this     spare cells for metal-only ECOs, memory hold at its cause      run 032
+1.3     3bbace7  spare cells for metal-only ECOs, memory hold at its cause      runs 032, 033
 1.2     953f48a  clock gating by valid data, logic power cut by 12%             runs 029, 030
 1.1     952dce8  SLVERR responses, as a functional ECO on release 1.0           runs 023, 026
 1.0     39e90ff  first release                                                  runs 020, 021
@@ -35,6 +35,10 @@ The clock tree stage now clocks the memories early enough for hold with an allow
 so that the 560 hold buffers on two message memories' data inputs in release 1.2 are gone. The ECO stage now
 mends hold up to the 10 ps goal with 4 ps to spare, since sign-off reads port paths' hold lower than the
 flow does (runs 031, 032).
+
+At commit 3bbace7, ``make signoff`` from a clean checkout exited 0 after 65 minutes with SIGNOFF PASS, every
+recorded figure matched and the project's own checks passed (run 033), and ``signoff run --release`` on run
+032's database ended SIGNOFF PASS with 29 checks passed.
 
 =================================== ============================ ============================
 figure                              release 1.2 (run 029)        release 1.3 (run 032)
