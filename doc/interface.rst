@@ -82,7 +82,9 @@ Register map
 
 Offsets are byte addresses, and an access matches a register only when all
 eight address bits equal its offset. Every access is 32 bits wide. A write
-to CONFIG and a read of a listed offset get an OKAY response (``2'b00``).
+to CONFIG, a write to STATUS and a read of a listed offset get an OKAY
+response (``2'b00``). Before release 1.3.1, offset 0x04 was unlisted and
+answered SLVERR.
 
 From release 1.1, a write to any other offset, the read-only counters
 included, gets a SLVERR response (``2'b10``) on ``s_axi_bresp`` and changes
@@ -96,18 +98,55 @@ registers are ignored.
 offset name             access reset        fields
 ====== ================ ====== ============ ====================================================
 0x00   CONFIG           RW     0x0001_0601  bits 1:0 OFFSET (offset in LSB of 0.5), bits 11:8 MAX_ITER (iteration ceiling, 0 acts as 1), bit 16 EARLY_STOP
+0x04   STATUS           RW1C   0 (core)     bit 0 DROPPED (a frame was dropped), bit 1 FAILED (a frame was sent failed), from release 1.3.1
 0x10   FRAMES_OUT       RO     0            frames sent
 0x14   FRAMES_FAILED    RO     0            frames sent with ``dec_fail``
 0x18   FRAMES_DROPPED   RO     0            frames dropped at the input
 0x1C   ITERATIONS       RO     0            iterations run by the frames sent
 ====== ================ ====== ============ ====================================================
 
-Other bits of CONFIG read as zero. ``wstrb`` selects the bytes of CONFIG that
+Other bits of CONFIG and STATUS read as zero. ``wstrb`` selects the bytes of CONFIG that
 a write changes. The counters wrap at 2^32. The decoder takes CONFIG when a
 frame's decoding starts, so a write affects the frames that start after it.
 A frame counts in FRAMES_OUT, FRAMES_FAILED and ITERATIONS when its first
 output beat is offered. A blank frame counts in FRAMES_OUT and FRAMES_FAILED
 and adds nothing to ITERATIONS.
+
+STATUS
+------
+
+STATUS gives, in one read, whether any frame was dropped or failed since its
+flags were last cleared, so you need not difference the counters. DROPPED is
+set at each ``clk`` edge where FRAMES_DROPPED counts one in functional mode,
+and FAILED at each edge where FRAMES_FAILED counts one, a blank frame
+included. These are the flags' events. A flag stays set until a write to
+STATUS with ``wstrb[0]`` high and a 1 in its bit clears it. A 0 in the bit,
+or ``wstrb[0]`` low, leaves it as it is, and the other bits and strobes are
+ignored.
+
+The flags live in the core domain. A clearing write takes effect at the edge
+where the second of its address and data is accepted, and the flags clear at
+the next ``clk`` edge, half an ``s_axi_aclk`` period later. An event at that
+``clk`` edge or after it leaves its flag set, and an event at the write's own
+edge or before it is cleared. A write clears a flag at one ``clk`` edge only,
+so an event at the next edge stays set.
+
+A read returns the flags from just before the edge where its address is
+accepted, so an event at that edge is not in the read. A read accepted at the
+same edge as a clearing write therefore returns the flags from before the
+clear, and a read accepted at the next ``s_axi_aclk`` edge returns them after
+it, with any event of the ``clk`` edge between. To clear exactly the flags
+that you have seen, write back the value that you read after the read's
+response. A clearing write that takes effect at the edge of a read also
+clears an event of that edge, which the read did not show.
+
+Both flags clear with the core reset, as the counters do. A clearing write
+during a core reset has no effect. A clearing write accepted before the AXI
+domain entered reset still clears. While ``test_mode`` is high the flags can
+take any value, so clear them with a core reset afterwards. The registers
+that carry a clear request from the AXI domain have no reset of their own
+and are cleared by the first AXI clock edge in reset, so at power-up reset
+the AXI domain no later than the core.
 
 AXI4-Lite transfers
 -------------------
@@ -153,11 +192,11 @@ taken there has been delivered.
 ================== ================================================================================
 reset              effect
 ================== ================================================================================
-core alone         every frame held is lost (up to four), and a frame being sent stops without ``dec_last``; counters clear, CONFIG keeps its value; the first beat accepted after the release starts a frame. The sender must restart its dealing and collecting order
-AXI alone          CONFIG returns to its reset value and an access in progress is dropped; decoding goes on. From release 1.1 the first access after the release gets the response of its own address
+core alone         every frame held is lost (up to four), and a frame being sent stops without ``dec_last``; counters and STATUS clear, CONFIG keeps its value; the first beat accepted after the release starts a frame. The sender must restart its dealing and collecting order
+AXI alone          CONFIG returns to its reset value and an access in progress is dropped; decoding goes on, and STATUS and the counters keep their values. From release 1.1 the first access after the release gets the response of its own address
 ================== ================================================================================
 
-Reads of the counters during a core reset return zero with OKAY, and a core
+Reads of the counters and of STATUS during a core reset return zero with OKAY, and a core
 reset changes no response. Every port accepts a transfer in the first cycle
 after its reset ends.
 
@@ -173,8 +212,9 @@ adds the count of a stored frame. ``dec_data``, ``dec_last`` and
 ``dec_fail`` can change while ``dec_valid`` is high and ``dec_ready`` low,
 and the rest of the frame being sent no longer matches its decoding. An AXI
 access in progress can write or return other data, and CONFIG keeps its
-value. After ``test_mode`` falls, reset the core with ``rst_n`` before you
-send frames again.
+value. After ``test_mode`` falls, reset both domains with ``rst_n`` and
+``s_axi_aresetn`` before you send frames or access registers again, since a
+scan shift can leave the AXI slave holding half of a write.
 
 Clock skew at the pins
 ----------------------

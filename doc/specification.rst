@@ -329,7 +329,24 @@ a read of an unlisted offset, with SLVERR, as the interface description's
 register map states. Two registers of the AXI domain hold the write and the
 read response. Each is cleared by the AXI reset and loaded at the edge where
 its access takes effect, so the response is known from the first access
-after a reset and comes with the same timing as in release 1.0.
+after a reset and comes with the same timing as in release 1.0. From release
+1.3.1 writes to STATUS and reads of it get OKAY as well.
+
+From release 1.3.1 STATUS holds two sticky flags, DROPPED and FAILED, in
+the core domain beside the counters whose events set them. They take the
+core's synchronized reset like the counters. A write that clears them is
+decided in the AXI domain at the edge where it takes effect, and two AXI
+registers (one for each flag) hold the request for the next AXI cycle. The
+core clears a flag at the first ``clk`` edge where it sees the request, and
+a core register that holds whether a request was seen at the edge before
+keeps the second ``clk`` edge of the same request from clearing again. This
+is exact because a request never lasts two AXI cycles in a row: a new write
+is not accepted until the response of the last has been taken. An event at
+the ``clk`` edge where the flag clears, half an AXI cycle after the write,
+sets it. The flags cross to the AXI read data like
+the counters, and a read during a core reset returns zero. The AXI domain
+also registers whether an accepted write address was STATUS's, as it does
+for CONFIG, for writes whose data comes later.
 
 The rising edges of ``s_axi_aclk`` may reach the block's pin up to 30 ps
 before or after the matching edges of ``clk``. The constraints add these
