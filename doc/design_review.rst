@@ -219,3 +219,95 @@ its slots.
        it was.
      - None needed.
 
+
+Release 1.3.1 STATUS register
+-----------------------------
+
+Release 1.3.1 adds STATUS, two sticky flags in the core domain that the AXI
+slave reads and clears, as a metal-only change on release 1.3's spare
+cells (interface, section STATUS). The change was reviewed from the
+specification, the interface description and the planned logic before the
+RTL, by working the edges cycle by cycle: an event at the clear's edge and
+the edges around it, back-to-back writes, address and data in either
+order, a read and a clear at the same edge, byte strobes, both resets
+around a pending request, scan shift and power-up. The planned logic held
+in every such case on a small four-state bench of its own. The faults found
+are those of the spare-cell implementation and of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - Hold from the AXI clear request registers into the ``clk`` register
+       that marks a request as seen. With the request registers early in the
+       ``s_axi_aclk`` tree and one NAND2 between, the path was estimated at
+       -24 ps against the 38 ps hold uncertainty between the clocks. A miss
+       lets the seen register take the request at the write's own edge, so no
+       write ever clears.
+     - high
+     - Two spare buffers delay the path. The new AXI registers hang on a
+       spare buffer of their own, fed from ahead of the tree's leaves.
+     - The ECO stage's path report and sign-off hold at FF (run 034), the
+       bench run ``axi`` (clear timing sweep) on the final netlist in
+       sign-off's gate simulation.
+   * - 19
+     - Hold from the flags into ``s_axi_rdata[1:0]``. The new gate sat after
+       the three hold buffers of the read data, which the counters' paths
+       need, for an estimated -13 ps. A miss lets a read see the event of its
+       own edge.
+     - medium
+     - The flags join the read data ahead of its hold buffers.
+     - The ECO stage's path report and sign-off hold at FF (run 034).
+   * - 20
+     - The scan description step stopped on any spare flop on a chain, so
+       release 1.3.1's views could not be written. The floorplan check failed
+       the same way.
+     - medium
+     - Both scripts take the fix record, and its spare flops count as
+       functional flops. Without the record both still fail.
+     - ``make eco-views`` and ``make eco-check-floorplan`` (run 034).
+   * - 21
+     - The integration notes kept new registers off the scan chains and gave
+       release 1.3's chain lengths. Leaving the new flops off the chains
+       would feed unknown values into the captures of the response and read
+       data registers.
+     - medium
+     - The new flops join chains 10, 11, 13 and 15 by rewiring in metal; the
+       notes give release 1.3.1's chains and polarities.
+     - ``make eco-scan-shift`` through all 16 chains.
+   * - 22
+     - A clearing write that takes effect at the edge of a read also clears an
+       event of that edge, which the read did not show.
+     - low
+     - None in the logic. The interface description says so and tells you to
+       clear after the read's response.
+     - Documentation.
+   * - 23
+     - The clear request registers have no reset, so a flag set before the
+       AXI domain was ever reset can become unknown.
+     - low
+     - The interface description asks for the AXI reset no later than the
+       core's at power-up.
+     - Documentation.
+   * - 24
+     - A scan shift can leave the AXI slave holding half of a write, which the
+       next write would complete with the held address.
+     - low
+     - After test mode, both domains must be reset (interface, section Test
+       mode).
+     - Documentation.
+   * - 25
+     - The documents could be read two ways on the clearing edge, on what a
+       read returns at its own edge, and on whether each write clears both
+       flags.
+     - low
+     - The wording was fixed before the bench was written.
+     - The bench's clear timing sweep, which was seen to fail with the clear
+       one edge early, one edge late, and with a read that sees its own
+       edge's event.
