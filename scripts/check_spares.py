@@ -11,6 +11,7 @@ import time
 from collections import Counter, defaultdict
 
 RECORD_COLUMNS = ["cluster", "instance", "master", "x_um", "y_um", "orient", "tie_net"]
+FIX_COLUMNS = ["cluster", "instance", "master", "role", "pin", "net"]
 FILL_MASTERS = re.compile(r"FILLER|DECAP|TAPCELL")
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 ROTATED = {"E", "W", "FE", "FW"}
@@ -249,6 +250,75 @@ def read_chains(path):
         return [dict(zip(header, line.rstrip("\n").split("\t"))) for line in handle if line.strip()]
 
 
+def read_fix(path, rows, cells, fail):
+    """Read the fix record into instance -> pin -> net and instance -> role"""
+    recorded = {row["instance"]: row for row in rows}
+    used, roles, given = {}, {}, set()
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        missing = [column for column in FIX_COLUMNS if column not in header]
+        if missing:
+            fail(f"fix record header lacks {', '.join(missing)}")
+            return used, roles
+        lines = 0
+        for number, line in enumerate(handle, 2):
+            if not line.strip():
+                continue
+            lines += 1
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                fail(f"fix record line {number} has {len(fields)} fields, header has {len(header)}")
+                continue
+            row = {column: field.strip() for column, field in zip(header, fields)}
+            instance, pin, net = row["instance"], row["pin"], row["net"]
+
+            # Check the spare against the spare record
+            spare = recorded.get(instance)
+            if spare is None:
+                fail(f"fix record line {number}: {instance} is not in the spare record")
+                continue
+            if (row["cluster"], row["master"]) != (spare["cluster"], spare["master"]):
+                fail(f"fix record line {number}: {instance} given as {row['master']} in {row['cluster']}, "
+                     f"recorded as {spare['master']} in {spare['cluster']}")
+                continue
+            pins = used.setdefault(instance, {})
+            if not row["role"]:
+                fail(f"fix record line {number}: {instance} has no role")
+            elif roles.setdefault(instance, row["role"]) != row["role"]:
+                fail(f"fix record line {number}: {instance} given role '{row['role']}', "
+                     f"earlier '{roles[instance]}'")
+
+            # Check the pin and its net
+            # A master without a LEF view fails in the member check, so its pins go unchecked here.
+            cell = cells.get(spare["master"])
+            view = cell["pins"].get(pin) if cell else None
+            if cell and view is None:
+                fail(f"fix record line {number}: {spare['master']} has no pin {pin}")
+                continue
+            if view and view["use"] in SUPPLY_USES:
+                fail(f"fix record line {number}: {instance} pin {pin} is a supply pin")
+                continue
+            if (instance, pin) in given:
+                fail(f"fix record line {number}: {instance} pin {pin} given again")
+                continue
+            given.add((instance, pin))
+            if not net or "\\" in net:
+                fail(f"fix record line {number}: net '{net}' of {instance} {pin} is not a name without DEF escapes, "
+                     "'tie' or '-'")
+                continue
+            pins[pin] = net
+    if not lines:
+        fail(f"fix record {path} lists no spare pins")
+
+    # Require a row for every signal pin of a used spare
+    for instance, pins in sorted(used.items()):
+        cell = cells.get(recorded[instance]["master"])
+        for pin, view in sorted(cell["pins"].items() if cell else []):
+            if view["use"] not in SUPPLY_USES and (instance, pin) not in given:
+                fail(f"fix record gives no row for {instance} pin {pin}")
+    return used, roles
+
+
 def centre(component, size, scale):
     width, height = size
     if component["orient"] in ROTATED:
@@ -261,9 +331,45 @@ def describe(connections):
     return ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
 
 
-def check_members(rows, design, cells, pin_net, fail):
+def check_used_pin(instance, pin, view, net, wanted, tie, design, cells, fail):
+    """Check one pin of a used spare against the fix record; return whether it holds"""
+    nets, components = design["nets"], design["components"]
+    kind = "input" if view["direction"] == "INPUT" else "output"
+    found = f"on net {net}" if net else "open"
+    others = [connection for connection in nets[net] if connection != (instance, pin)] if net else []
+    if wanted == "tie":
+        if net != tie:
+            fail(f"{instance} {kind} {pin} {found}, fix record ties it to {tie}")
+            return False
+        return True
+    if wanted == "-":
+        if net and (kind == "input" or others):
+            fail(f"{instance} {kind} {pin} on net {net}" + (f" ({describe(others)})" if others else "")
+                 + ", fix record leaves it open")
+            return False
+        return True
+    if net is None or net.replace("\\", "") != wanted:
+        fail(f"{instance} {kind} {pin} {found}, fix record gives {wanted}")
+        return False
+    if not others:
+        fail(f"{instance} {kind} {pin} is alone on net {net}" + (", so it drives nothing" if kind == "output" else ""))
+        return False
+
+    # Look for a second driver among the cells with a LEF view
+    if kind == "output":
+        drivers = [(other, other_pin) for other, other_pin in others if other in components
+                   and cells.get(components[other]["master"], {}).get("pins", {}).get(other_pin, {})
+                   .get("direction") == "OUTPUT"]
+        if drivers:
+            fail(f"{instance} output {pin} on net {net} with another driver, {describe(drivers)}")
+            return False
+    return True
+
+
+def check_members(rows, design, cells, pin_net, fail, used=None):
     """Check each recorded spare and its cluster's tie net; return the spares found wrong"""
     components, nets, scale = design["components"], design["nets"], design["scale"]
+    used = used or {}
     broken = set()
     clusters = defaultdict(list)
     for row in rows:
@@ -324,7 +430,12 @@ def check_members(rows, design, cells, pin_net, fail):
             if view["use"] in SUPPLY_USES:
                 continue
             net = pin_net.get((instance, pin))
-            if view["direction"] == "INPUT":
+            if instance in used:
+                wanted = used[instance].get(pin)
+                if wanted is not None and not check_used_pin(instance, pin, view, net, wanted, tie, design, cells,
+                                                             fail):
+                    broken.add(instance)
+            elif view["direction"] == "INPUT":
                 if net != tie:
                     fail(f"{instance} input {pin} " + (f"on net {net}" if net else "open") + f", not on {tie}")
                     broken.add(instance)
@@ -366,7 +477,7 @@ def check_members(rows, design, cells, pin_net, fail):
             if instance in drivers and view and view["direction"] == "OUTPUT":
                 driven = True
             elif instance in recorded and recorded[instance]["cluster"] == cluster and view \
-                    and view["direction"] == "INPUT":
+                    and view["direction"] == "INPUT" and used.get(instance, {}).get(pin, "tie") == "tie":
                 continue
             else:
                 strangers.append((instance, pin))
@@ -379,6 +490,30 @@ def check_members(rows, design, cells, pin_net, fail):
     return clusters, broken
 
 
+def measure_reach(logic, clusters):
+    """Distance from each logic cell to its nearest cluster, the worst cell's index and that cell's nearest cluster"""
+
+    # The distance to a cluster is the largest over its members of |dx| + |dy|, which is the largest of the four
+    # sums s1 * x + s2 * y over the members less the same sum for the cell.
+    extremes = {cluster: (max(x + y for x, y in points), max(x - y for x, y in points),
+                          max(y - x for x, y in points), max(-x - y for x, y in points))
+                for cluster, points in clusters.items()}
+    sums = [x + y for _, x, y in logic]
+    differences = [x - y for _, x, y in logic]
+    best = [math.inf] * len(logic)
+    for plus_plus, plus_minus, minus_plus, minus_minus in extremes.values():
+        best = list(map(min, best, [max(plus_plus - total, plus_minus - difference, minus_plus + difference,
+                                        minus_minus + total) for total, difference in zip(sums, differences)]))
+
+    # Find the worst cell's nearest cluster again
+    index = max(range(len(logic)), key=best.__getitem__)
+    total, difference = sums[index], differences[index]
+    nearest = min(sorted(extremes), key=lambda cluster: max(extremes[cluster][0] - total, extremes[cluster][1]
+                                                            - difference, extremes[cluster][2] + difference,
+                                                            extremes[cluster][3] + total))
+    return best, index, nearest
+
+
 def main():
     parser = argparse.ArgumentParser(description="check the spare cell clusters of a laid-out DEF against their record")
     parser.add_argument("def_file")
@@ -387,8 +522,15 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0, help="largest distance from a logic cell to a complete "
                                                                   "cluster in um")
     parser.add_argument("--chains", help="scan chain record with an instance column")
+    parser.add_argument("--fix", help="fix record of a metal-only ECO: cluster, instance, master, role, pin, net "
+                                      "for every signal pin of each spare it uses")
+    parser.add_argument("--reach-left-limit", type=float, help="with --fix, largest distance from a logic cell to a "
+                                                               "complete unused cluster in um; reported only if "
+                                                               "not given")
     parser.add_argument("--json", help="file to write the figures to")
     args = parser.parse_args()
+    if args.reach_left_limit is not None and not args.fix:
+        parser.error("--reach-left-limit needs --fix")
 
     failures = []
     fail = failures.append
@@ -408,7 +550,7 @@ def main():
 
     # Read the inputs
     for label, path in [("record", args.record), ("DEF", args.def_file)] + [("LEF", path) for path in args.lef] + \
-            ([("chain record", args.chains)] if args.chains else []):
+            ([("chain record", args.chains)] if args.chains else []) + ([("fix record", args.fix)] if args.fix else []):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"{label} {path} missing or empty")
     if failures:
@@ -425,6 +567,11 @@ def main():
         return finish()
     print(f"check_spares: reading {len(args.lef)} LEFs")
     cells = read_lefs(args.lef)
+    used, roles = {}, {}
+    if args.fix:
+        print(f"check_spares: reading {args.fix}")
+        used, roles = read_fix(args.fix, rows, cells, fail)
+        print(f"check_spares: {sum(map(len, used.values()))} pins of {len(used)} used spares in the fix record")
     print(f"check_spares: reading {args.def_file}")
     try:
         design = read_def(args.def_file)
@@ -443,7 +590,7 @@ def main():
                 fail(f"{connection[0]} {connection[1]} on nets {pin_net[connection]} and {net}")
 
     # Check the spares and their clusters
-    clusters, broken = check_members(rows, design, cells, pin_net, fail)
+    clusters, broken = check_members(rows, design, cells, pin_net, fail, used)
     recorded = {row["instance"] for row in rows}
     extra = sorted(name for name in components if name.startswith("spare_") and name not in recorded)
     for name in extra:
@@ -455,6 +602,7 @@ def main():
         faulty = sum(row["instance"] in broken and row["instance"] in components for row in clusters[cluster])
         counts = [f"{count} {kind}" for count, kind in ((missing, "missing"), (faulty, "faulty")) if count]
         fail(f"cluster {cluster} incomplete ({' and '.join(counts)} of {len(clusters[cluster])} members)")
+    complete_left = {cluster for cluster in complete if not any(row["instance"] in used for row in clusters[cluster])}
     gated = {cluster for cluster, members in clusters.items()
              if any(row["master"].startswith("ICG") and components.get(row["instance"], {}).get("master")
                     == row["master"] for row in members)}
@@ -462,7 +610,7 @@ def main():
     if len(gated) < needed:
         fail(f"{len(gated)} of {len(clusters)} clusters hold a clock gate, at least {needed} needed")
 
-    # Keep spare flops off the scan chains
+    # Keep spare flops off the scan chains, unless the fix uses them
     if args.chains:
         try:
             links = read_chains(args.chains)
@@ -471,7 +619,10 @@ def main():
             links = []
         print(f"check_spares: {len(links)} chain elements in {args.chains}")
         for link in links:
-            if link["instance"] in recorded or link["instance"].startswith("spare_"):
+            if link["instance"] in used:
+                print(f"check_spares: {link['instance']} on scan chain {link.get('chain', '?')}, used by the fix as "
+                      f"{roles.get(link['instance'], '?')}")
+            elif link["instance"] in recorded or link["instance"].startswith("spare_"):
                 fail(f"{link['instance']} is on scan chain {link.get('chain', '?')}")
 
     # Print the census by master
@@ -484,9 +635,28 @@ def main():
     print(f"  {'total':24s} {sum(listed.values()):5d} {sum(present.values()):5d}  "
           + ", ".join(f"{count} {status}" for status, count in sorted(statuses.items())))
 
+    # Print the spares used and those left
+    if args.fix:
+        spent = Counter(row["master"] for row in rows if row["instance"] in used)
+        left = Counter(row["master"] for row in rows if row["instance"] not in used and row["instance"] not in broken
+                       and components.get(row["instance"], {}).get("master") == row["master"])
+        print("check_spares: census of the spares left by master (recorded, used, left)")
+        for master in sorted(listed):
+            print(f"  {master:24s} {listed[master]:5d} {spent[master]:5d} {left[master]:5d}")
+        print(f"  {'total':24s} {sum(listed.values()):5d} {sum(spent.values()):5d} {sum(left.values()):5d}")
+        usage = [{"cluster": row["cluster"], "instance": row["instance"], "master": row["master"],
+                  "role": roles.get(row["instance"], "")} for row in sorted(rows, key=lambda row: (row["cluster"],
+                                                                                               row["instance"]))
+                 if row["instance"] in used]
+        print("check_spares: used spares by cluster and role")
+        for entry in usage:
+            print(f"  {entry['cluster']:8s} {entry['instance']:24s} {entry['master']:24s} {entry['role']}")
+        print(f"check_spares: {len(complete_left)} of {len(clusters)} clusters complete and unused")
+
     # Print the clusters, centred on their cells' bounding box
     print("check_spares: clusters")
-    print(f"  {'cluster':8s} {'x_um':>8s} {'y_um':>8s} {'members':>8s} {'gate':>5s} {'complete':>9s}")
+    print(f"  {'cluster':8s} {'x_um':>8s} {'y_um':>8s} {'members':>8s} {'gate':>5s} {'complete':>9s}"
+          + (f" {'used':>5s}" if args.fix else ""))
     table = []
     for cluster, members in sorted(clusters.items()):
         boxes = []
@@ -504,8 +674,12 @@ def main():
         found = sum(row["instance"] in components for row in members)
         table.append({"cluster": cluster, "x_um": round(x, 3), "y_um": round(y, 3), "members": found,
                       "recorded": len(members), "clock_gate": cluster in gated, "complete": cluster in complete})
+        taken = sum(row["instance"] in used for row in members)
+        if args.fix:
+            table[-1]["used"] = taken
         print(f"  {cluster:8s} {x:8.2f} {y:8.2f} {f'{found}/{len(members)}':>8s} "
-              f"{'yes' if cluster in gated else 'no':>5s} {'yes' if cluster in complete else 'no':>9s}")
+              f"{'yes' if cluster in gated else 'no':>5s} {'yes' if cluster in complete else 'no':>9s}"
+              + (f" {taken:5d}" if args.fix else ""))
     print(f"check_spares: {len(complete)} of {len(clusters)} clusters complete, {len(gated)} with a clock gate "
           f"(at least {needed})")
 
@@ -540,48 +714,67 @@ def main():
           f"{share:.2f} % of cells, {area_share:.2f} % of cell area")
 
     # Measure the reach
-    # The distance to a cluster is the largest over its members of |dx| + |dy|, which is the largest of the four
-    # sums s1 * x + s2 * y over the members less the same sum for the cell.
-    started = time.time()
-    extremes = {}
-    for cluster in complete:
-        points = [centre(components[row["instance"]], cells[components[row["instance"]]["master"]]["size"], scale)
-                  for row in clusters[cluster]]
-        extremes[cluster] = (max(x + y for x, y in points), max(x - y for x, y in points),
-                             max(y - x for x, y in points), max(-x - y for x, y in points))
+    def member_centres(cluster):
+        return [centre(components[row["instance"]], cells[components[row["instance"]]["master"]]["size"], scale)
+                for row in clusters[cluster]]
+
     worst = None
     beyond = 0
     if not logic:
         fail("no placed logic cells, so the reach cannot be measured")
-    elif not extremes:
-        fail("no complete cluster, so no logic cell is within reach")
-    else:
-        sums = [x + y for _, x, y in logic]
-        differences = [x - y for _, x, y in logic]
-        best = [math.inf] * len(logic)
-        for plus_plus, plus_minus, minus_plus, minus_minus in extremes.values():
-            best = list(map(min, best, [max(plus_plus - total, plus_minus - difference, minus_plus + difference,
-                                            minus_minus + total) for total, difference in zip(sums, differences)]))
+    elif not args.fix:
+        started = time.time()
+        if not complete:
+            fail("no complete cluster, so no logic cell is within reach")
+        else:
+            best, index, nearest = measure_reach(logic, {cluster: member_centres(cluster) for cluster in complete})
+            worst = {"distance_um": round(best[index], 3), "cell": logic[index][0], "cluster": nearest}
+            beyond = sum(distance > args.reach for distance in best)
+            print(f"check_spares: reach {best[index]:.2f} um (limit {args.reach:g} um) from {logic[index][0]} to "
+                  f"cluster {nearest}, {beyond} of {len(logic)} logic cells beyond, measured in "
+                  f"{time.time() - started:.1f} s")
+            if beyond:
+                fail(f"reach {best[index]:.2f} um from {logic[index][0]} to cluster {nearest} above the limit of "
+                     f"{args.reach:g} um ({beyond} logic cells beyond)")
 
-        # Find the worst cell's nearest cluster again
-        index = max(range(len(logic)), key=best.__getitem__)
-        total, difference = sums[index], differences[index]
-        nearest = min(sorted(extremes), key=lambda cluster: max(extremes[cluster][0] - total, extremes[cluster][1]
-                                                                - difference, extremes[cluster][2] + difference,
-                                                                extremes[cluster][3] + total))
-        worst = {"distance_um": round(best[index], 3), "cell": logic[index][0], "cluster": nearest}
-        beyond = sum(distance > args.reach for distance in best)
-        print(f"check_spares: reach {best[index]:.2f} um (limit {args.reach:g} um) from {logic[index][0]} to cluster "
-              f"{nearest}, {beyond} of {len(logic)} logic cells beyond, measured in {time.time() - started:.1f} s")
-        if beyond:
-            fail(f"reach {best[index]:.2f} um from {logic[index][0]} to cluster {nearest} above the limit of "
-                 f"{args.reach:g} um ({beyond} logic cells beyond)")
+    # Measure the reach of the clusters left after the fix
+    # It is judged only against a limit given for it, since spending a single cluster already takes some cells beyond
+    # the release's 30 um.
+    worst_left = None
+    beyond_left = 0
+    judged = args.reach_left_limit is not None
+    left_limit = args.reach_left_limit if judged else args.reach
+    verdict = f"judged against {left_limit:g} um" if judged else "reported, not judged (no --reach-left-limit)"
+    if args.fix and logic:
+        started = time.time()
+        if not complete_left:
+            if judged:
+                fail("no complete cluster left, so no logic cell is within reach")
+            else:
+                print(f"check_spares: no complete cluster left, so the reach left is not measured; {verdict}")
+        else:
+            best, index, nearest = measure_reach(logic, {cluster: member_centres(cluster)
+                                                         for cluster in complete_left})
+            worst_left = {"distance_um": round(best[index], 3), "cell": logic[index][0], "cluster": nearest}
+            beyond_left = sum(distance > left_limit for distance in best)
+            print(f"check_spares: reach left {best[index]:.2f} um over the {len(complete_left)} complete clusters "
+                  f"left, from {logic[index][0]} to cluster {nearest}, {beyond_left} of {len(logic)} logic cells "
+                  f"beyond {left_limit:g} um, measured in {time.time() - started:.1f} s")
+            print(f"check_spares: reach left {verdict}")
+            if judged and beyond_left:
+                fail(f"reach left {best[index]:.2f} um from {logic[index][0]} to cluster {nearest} above the limit "
+                     f"of {left_limit:g} um ({beyond_left} logic cells beyond)")
 
     figures = {"def": args.def_file, "clusters": len(clusters), "complete": len(complete), "clock_gates": len(gated),
                "spares_recorded": len(rows), "spares_placed": spares_placed, "logic_cells": len(logic),
                "spare_share_percent": round(share, 3), "spare_area_share_percent": round(area_share, 3),
                "census": dict(sorted(present.items())), "reach_limit_um": args.reach, "reach": worst,
                "cells_beyond_reach": beyond, "table": table}
+    if args.fix:
+        figures.update(reach_limit_um=None, reach=None, cells_beyond_reach=None, fix=args.fix,
+                       spares_used=len(usage), used=usage, census_left=dict(sorted(left.items())),
+                       complete_left=len(complete_left), reach_left=worst_left, reach_left_limit_um=left_limit,
+                       reach_left_judged=judged, cells_beyond_reach_left=beyond_left)
     return finish(figures)
 
 

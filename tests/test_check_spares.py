@@ -2,6 +2,7 @@
 """Spare cell check on a small layout and on deliberate faults"""
 
 import copy
+import json
 import os
 import re
 import shutil
@@ -137,11 +138,12 @@ def centre(layout, name):
     return (x + MASTERS[master][0] / 2) / SCALE, (y + ROW / 2) / SCALE
 
 
-def brute_force_reach(layout):
+def brute_force_reach(layout, spent=()):
     """Largest distance from a logic cell to its nearest cluster, member by member"""
     clusters = {}
     for cluster, name, *_ in layout["record"]:
-        clusters.setdefault(cluster, []).append(centre(layout, name))
+        if cluster not in spent:
+            clusters.setdefault(cluster, []).append(centre(layout, name))
     worst = 0.0
     for name in layout["components"]:
         if not re.match(r"^u\d$", name):
@@ -149,6 +151,43 @@ def brute_force_reach(layout):
         x, y = centre(layout, name)
         worst = max(worst, min(max(abs(x - mx) + abs(y - my) for mx, my in members) for members in clusters.values()))
     return worst
+
+
+# Spares that a small fix uses: instance, role, pin -> net
+FIX = [("spare_c01_nand2", "STATUS DROPPED flag", {"A": "n3", "B": "n4", "Y": "eco_flag[0]"}),
+       ("spare_c01_flop", "STATUS DROPPED register", {"CLK": "n1", "D": "eco_flag[0]", "SE": "tie", "SI": "tie",
+                                                      "QN": "eco_status"})]
+
+
+def escape(net):
+    return re.sub(r"([\[\]])", r"\\\1", net)
+
+
+def fix_rows(layout, fix):
+    masters = {name: (cluster, master) for cluster, name, master, *_ in layout["record"]}
+    return [(masters[name][0], name, masters[name][1], role, pin, net) for name, role, pins in fix
+            for pin, net in pins.items()]
+
+
+def fix_text(rows):
+    lines = ["cluster\tinstance\tmaster\trole\tpin\tnet"] + ["\t".join(row) for row in rows]
+    return "\n".join(lines) + "\n"
+
+
+def apply_fix(layout, fix):
+    """Copy of a layout with the used spares' pins moved from their tie nets to the nets of the fix"""
+    layout = copy.deepcopy(layout)
+    nets = layout["nets"]
+    for name, _, pins in fix:
+        tie = f"spare_{name.split('_')[1]}_low"
+        for pin, net in pins.items():
+            if (name, pin) in nets[tie]:
+                nets[tie].remove((name, pin))
+            if net == "tie":
+                nets[tie].append((name, pin))
+            elif net != "-":
+                nets.setdefault(escape(net), []).append((name, pin))
+    return layout
 
 
 def run(*arguments, label=None):
@@ -323,6 +362,194 @@ class SmallLayout(unittest.TestCase):
         self.assertIn("none.def missing or empty", output)
 
 
+    def fixed(self, fix=FIX):
+        """The small layout after the fix, with u8 fed by the new register"""
+        layout = apply_fix(self.layout, fix)
+        layout["nets"]["n7"].remove(("u8", "A"))
+        layout["nets"]["eco_status"].append(("u8", "A"))
+        return layout
+
+    def check_fix(self, layout, case, *options, rows=None):
+        fix = self.write(f"{case}_fix.tsv", fix_text(rows if rows is not None else fix_rows(self.layout, FIX)))
+        return self.check(layout, case, "--fix", fix, *options)
+
+    def check_fix_fails(self, layout, case, *texts, options=(), rows=None):
+        returncode, output = self.check_fix(layout, case, *options, rows=rows)
+        self.assertEqual(returncode, 1, output)
+        failures = failures_of(output)
+        print("\n".join(f"  {line}" for line in failures))
+        for text in texts:
+            self.assertTrue(any(text in line for line in failures), f"no failure naming '{text}':\n{output}")
+        return failures
+
+    def test_fix_passes(self):
+        chains = self.write("chains.tsv", "chain\tposition\tinstance\tcell\tclock\tinverts\n"
+                                          "0\t0\tu1\tSDFHx1_ASAP7_75t_R\tclk\t1\n")
+        figures_file = os.path.join(self.folder, "figures.json")
+        layout = self.fixed()
+        self.assertIn("eco_flag\\[0\\]", def_text(layout))
+        returncode, output = self.check_fix(layout, "fix", "--chains", chains, "--json", figures_file)
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: PASS", output)
+        self.assertRegex(output, r"NAND2x1_ASAP7_75t_R +4 +1 +3\n")
+        self.assertRegex(output, r"SDFHx1_ASAP7_75t_R +4 +1 +3\n")
+        self.assertRegex(output, r"total +25 +2 +23\n")
+        self.assertRegex(output, r"c01 +spare_c01_flop +SDFHx1_ASAP7_75t_R +STATUS DROPPED register\n")
+        self.assertRegex(output, r"c01 +spare_c01_nand2 +NAND2x1_ASAP7_75t_R +STATUS DROPPED flag\n")
+        self.assertIn("3 of 4 clusters complete and unused", output)
+        self.assertIn("reach left reported, not judged", output)
+        self.assertNotRegex(output, r"check_spares: reach \d")
+
+        # Compare the reach left with the member by member figure
+        reach = float(re.search(r"check_spares: reach left ([\d.]+) um over the 3 complete clusters left", output)
+                      .group(1))
+        expected = brute_force_reach(layout, spent={"c01"})
+        self.assertAlmostEqual(reach, expected, places=2)
+        self.assertGreater(reach, 30.0)
+        print(f"  reach left {reach:.2f} um, as member by member, above 30 um and passed")
+
+        # Check the figures
+        with open(figures_file) as handle:
+            figures = json.load(handle)
+        self.assertTrue(figures["passed"])
+        self.assertEqual(figures["spares_used"], 2)
+        self.assertEqual([(entry["cluster"], entry["instance"], entry["role"]) for entry in figures["used"]],
+                         [("c01", "spare_c01_flop", "STATUS DROPPED register"),
+                          ("c01", "spare_c01_nand2", "STATUS DROPPED flag")])
+        self.assertEqual(figures["census_left"]["SDFHx1_ASAP7_75t_R"], 3)
+        self.assertEqual(figures["complete_left"], 3)
+        self.assertEqual(figures["complete"], 4)
+        self.assertAlmostEqual(figures["reach_left"]["distance_um"], expected, places=2)
+        self.assertFalse(figures["reach_left_judged"])
+        self.assertEqual(figures["reach_left_limit_um"], 30.0)
+        self.assertGreater(figures["cells_beyond_reach_left"], 0)
+        self.assertIsNone(figures["reach"])
+        self.assertEqual([entry["used"] for entry in figures["table"]], [0, 2, 0, 0])
+
+    def test_fix_reach_left_limit(self):
+        layout = self.fixed()
+        reach = brute_force_reach(layout, spent={"c01"})
+        failures = self.check_fix_fails(layout, "left_short", f"reach left {reach:.2f} um from",
+                                        options=("--reach-left-limit", "30"))
+        self.assertEqual(len(failures), 1)
+        returncode, output = self.check_fix(layout, "left_long", "--reach-left-limit", f"{reach + 1:.2f}")
+        self.assertEqual(returncode, 0, output)
+        self.assertIn(f"reach left judged against {reach + 1:.2f} um", output)
+        returncode, output = self.check(self.layout, "left_alone", "--reach-left-limit", "30")
+        self.assertNotEqual(returncode, 0, output)
+        self.assertIn("--reach-left-limit needs --fix", output)
+
+    def test_fix_spare_outside_connected_fails(self):
+        layout = self.fixed()
+        layout["nets"]["n4"].remove(("u5", "A"))
+        layout["nets"]["eco_extra"] = [("spare_c02_inv_0", "Y"), ("u5", "A")]
+        self.check_fix_fails(layout, "outside", "spare_c02_inv_0 output Y drives net eco_extra (u5 A)",
+                             "cluster c02 incomplete (1 faulty of 6 members)")
+
+    def test_fix_pin_on_wrong_net_fails(self):
+        layout = self.fixed()
+        layout["nets"]["n4"].remove(("spare_c01_nand2", "B"))
+        layout["nets"]["n5"].append(("spare_c01_nand2", "B"))
+        self.check_fix_fails(layout, "wrong_net", "spare_c01_nand2 input B on net n5, fix record gives n4")
+
+    def test_fix_used_spare_moved_fails(self):
+        layout = self.fixed()
+        layout["components"]["spare_c01_nand2"][2] += 216
+        self.check_fix_fails(layout, "used_moved", "spare_c01_nand2 at (34.566, 19.440), recorded (34.350, 19.440)")
+
+    def test_fix_used_spare_resized_fails(self):
+        layout = self.fixed()
+        layout["components"]["spare_c01_nand2"][0] = "NAND2x2_ASAP7_75t_R"
+        self.check_fix_fails(layout, "used_resized",
+                             "spare_c01_nand2 is NAND2x2_ASAP7_75t_R, recorded NAND2x1_ASAP7_75t_R")
+
+    def test_fix_missing_pin_row_fails(self):
+        rows = [row for row in fix_rows(self.layout, FIX) if (row[1], row[4]) != ("spare_c01_flop", "SI")]
+        self.assertEqual(len(rows), 7)
+        failures = self.check_fix_fails(self.fixed(), "no_row", "fix record gives no row for spare_c01_flop pin SI",
+                                        rows=rows)
+        self.assertEqual(len(failures), 1)
+
+    def test_fix_bad_rows_fail(self):
+        rows = fix_rows(self.layout, FIX)
+        rows += [("c05", "spare_c05_nand2", "NAND2x1_ASAP7_75t_R", "STATUS flag", "A", "n2"),
+                 ("c01", "spare_c01_flop", "SDFHx1_ASAP7_75t_R", "STATUS DROPPED register", "Q", "-"),
+                 ("c01", "spare_c01_flop", "SDFHx1_ASAP7_75t_R", "STATUS DROPPED register", "VDD", "-"),
+                 ("c01", "spare_c01_nand2", "NAND2x1_ASAP7_75t_R", "STATUS DROPPED flag", "A", "n3"),
+                 ("c01", "spare_c01_inv_0", "INVx2_ASAP7_75t_R", "STATUS flag", "A", "n3"),
+                 ("c01", "spare_c01_inv_1", "INVx1_ASAP7_75t_R", "STATUS flag", "A", "eco_flag\\[0\\]")]
+        failures = self.check_fix_fails(
+            self.fixed(), "bad_rows", "spare_c05_nand2 is not in the spare record", "SDFHx1_ASAP7_75t_R has no pin Q",
+            "spare_c01_flop pin VDD is a supply pin", "spare_c01_nand2 pin A given again",
+            "spare_c01_inv_0 given as INVx2_ASAP7_75t_R in c01, recorded as INVx1_ASAP7_75t_R in c01",
+            "net 'eco_flag\\[0\\]' of spare_c01_inv_1 A is not a name without DEF escapes",
+            "fix record gives no row for spare_c01_inv_1 pin Y", rows=rows)
+        self.assertFalse(any("no row for spare_c01_inv_1 pin A" in line for line in failures))
+
+    def test_fix_output_driving_nothing_fails(self):
+        layout = apply_fix(self.layout, FIX)
+        self.check_fix_fails(layout, "drives_nothing",
+                             "spare_c01_flop output QN is alone on net eco_status, so it drives nothing")
+
+    def test_fix_output_with_second_driver_fails(self):
+        layout = self.fixed()
+        layout["nets"]["n7"].remove(("u7", "Y"))
+        layout["nets"]["eco_status"].append(("u7", "Y"))
+        self.check_fix_fails(layout, "second_driver", "spare_c01_flop output QN on net eco_status with another "
+                                                      "driver, u7 Y")
+
+    def test_fix_used_flop_on_chain(self):
+        chains = self.write("chains.tsv", "chain\tposition\tinstance\tcell\tclock\tinverts\n"
+                                          "0\t0\tu1\tSDFHx1_ASAP7_75t_R\tclk\t1\n"
+                                          "0\t1\tspare_c01_flop\tSDFHx1_ASAP7_75t_R\tclk\t1\n")
+        layout = self.fixed()
+        returncode, output = self.check_fix(layout, "used_chain", "--chains", chains)
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("spare_c01_flop on scan chain 0, used by the fix as STATUS DROPPED register", output)
+
+        # Leave the flop out of the fix record
+        rows = fix_rows(self.layout, FIX[:1])
+        self.check_fix_fails(layout, "unlisted_chain", "spare_c01_flop is on scan chain 0",
+                             "spare_c01_flop output QN drives net eco_status (u8 A)", options=("--chains", chains),
+                             rows=rows)
+
+    def test_fix_unused_flop_on_chain_fails(self):
+        chains = self.write("chains.tsv", "chain\tposition\tinstance\tcell\tclock\tinverts\n"
+                                          "0\t0\tspare_c00_flop\tSDFHx1_ASAP7_75t_R\tclk\t1\n")
+        failures = self.check_fix_fails(self.fixed(), "unused_chain", "spare_c00_flop is on scan chain 0",
+                                        options=("--chains", chains))
+        self.assertEqual(len(failures), 1)
+
+    def test_fix_tie_and_open_pins_pass(self):
+        fix = [("spare_c01_nand2", "STATUS DROPPED flag", {"A": "n3", "B": "tie", "Y": "eco_flag[0]"}),
+               FIX[1], ("spare_c01_inv_1", "STATUS inverter, held", {"A": "tie", "Y": "-"})]
+        layout = self.fixed(fix)
+        layout["nets"]["spare_open"] = [("spare_c01_inv_1", "Y")]
+        self.assertIn(("spare_c01_nand2", "B"), layout["nets"]["spare_c01_low"])
+        returncode, output = self.check_fix(layout, "tie_listed", rows=fix_rows(self.layout, fix))
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("3 of 4 clusters complete and unused", output)
+        self.assertRegex(output, r"c01 +spare_c01_inv_1 +INVx1_ASAP7_75t_R +STATUS inverter, held\n")
+
+        # Keep the input tied when the fix record gives it a net
+        self.check_fix_fails(layout, "tie_unlisted",
+                             "spare_c01_nand2 input B on net spare_c01_low, fix record gives n4",
+                             "tie net spare_c01_low also carries spare_c01_nand2 B")
+
+        # Leave an input open that the fix record ties
+        layout["nets"]["spare_c01_low"].remove(("spare_c01_inv_1", "A"))
+        self.check_fix_fails(layout, "tie_open", "spare_c01_inv_1 input A open, fix record ties it to spare_c01_low",
+                             rows=fix_rows(self.layout, fix))
+
+    def test_fix_missing_record_fails(self):
+        returncode, output = self.check(self.fixed(), "fix_none", "--fix", os.path.join(self.folder, "none.tsv"))
+        self.assertEqual(returncode, 1, output)
+        self.assertIn("none.tsv missing or empty", output)
+        returncode, output = self.check_fix(self.fixed(), "fix_header", rows=[])
+        self.assertEqual(returncode, 1, output)
+        self.assertIn("lists no spare pins", output)
+
+
 def other_drive(master, masters):
     """Another drive of the same function with the same pins, such as NAND2x2 for NAND2x1"""
     match = re.match(r"^(\w+?)x(\w+?)(_ASAP7\w*)$", master)
@@ -359,6 +586,18 @@ class RealLayout(unittest.TestCase):
             header = handle.readline().rstrip("\n").split("\t")
             self.rows = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in handle if line.strip()]
         self.assertTrue(self.rows, f"{self.record} lists no spare cells")
+
+        # Take the fix record if one is named, and fail if it is missing
+        self.fix = os.environ.get("SPARE_FIX") or None
+        self.options = []
+        self.fix_rows = []
+        if self.fix:
+            self.assertTrue(os.path.isfile(self.fix), f"SPARE_FIX names {self.fix}, which is missing")
+            with open(self.fix) as handle:
+                self.fix_header = handle.readline().rstrip("\n").split("\t")
+                self.fix_rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+            self.assertTrue(self.fix_rows, f"{self.fix} lists no spare pins")
+            self.options = ["--fix", self.fix]
 
     def faulty_copy(self, name, drop=None, swap=None):
         """Copy the DEF without one cluster's cells and pins, or with one spare's master swapped"""
@@ -399,17 +638,20 @@ class RealLayout(unittest.TestCase):
         return path
 
     def test_real_layout_and_faults(self):
-        returncode, output = run(self.def_file, "--record", self.record, "--lef", *self.lefs, label="real")
+        returncode, output = run(self.def_file, "--record", self.record, "--lef", *self.lefs, *self.options,
+                                 label="real")
         print("\n".join(line for line in output.splitlines() if "reach" in line or "check_spares: PASS" in line
                         or line.startswith("  FAIL")))
         self.assertEqual(returncode, 0, output)
         self.assertIn("check_spares: PASS", output)
 
-        # Remove the first cluster
-        cluster = sorted({row["cluster"] for row in self.rows})[0]
+        # Remove the first cluster that the fix leaves unused
+        spent = {row[self.fix_header.index("cluster")] for row in self.fix_rows} if self.fix else set()
+        cluster = sorted({row["cluster"] for row in self.rows} - spent)[0]
         members = sum(row["cluster"] == cluster for row in self.rows)
         removed = self.faulty_copy(f"removed_{cluster}.def", drop=f"spare_{cluster}_")
-        returncode, output = run(removed, "--record", self.record, "--lef", *self.lefs, label=f"removed_{cluster}")
+        returncode, output = run(removed, "--record", self.record, "--lef", *self.lefs, *self.options,
+                                 label=f"removed_{cluster}")
         failures = failures_of(output)
         print("\n".join(f"  {line}" for line in failures[:4] + failures[-3:]))
         self.assertEqual(returncode, 1, output)
@@ -421,12 +663,59 @@ class RealLayout(unittest.TestCase):
         self.assertIsNotNone(row, "no recorded master has another drive in the LEFs")
         other = other_drive(row["master"], masters)
         resized = self.faulty_copy("resized.def", swap=(row["instance"], row["master"], other))
-        returncode, output = run(resized, "--record", self.record, "--lef", *self.lefs, label="resized")
+        returncode, output = run(resized, "--record", self.record, "--lef", *self.lefs, *self.options,
+                                 label="resized")
         failures = failures_of(output)
         print("\n".join(f"  {line}" for line in failures))
         self.assertEqual(returncode, 1, output)
         self.assertIn(f"{row['instance']} is {other}, recorded {row['master']}", failures)
 
+
+    def test_real_fix_faults(self):
+        if not self.fix:
+            self.skipTest("SPARE_FIX not set")
+        column = {name: index for index, name in enumerate(self.fix_header)}
+
+        # Check the fixed DEF without its fix record
+        returncode, output = run(self.def_file, "--record", self.record, "--lef", *self.lefs, label="real_unfixed")
+        failures = failures_of(output)
+        print("\n".join(f"  {line}" for line in failures[:6]))
+        wired = {row[column["instance"]] for row in self.fix_rows if row[column["net"]] not in ("tie", "-")}
+        if wired:
+            self.assertEqual(returncode, 1, output)
+            self.assertTrue(any(line.split()[0] in wired for line in failures), output)
+
+        # Drop one pin's row
+        dropped = self.fix_rows[0]
+        short = os.path.join(self.work, "fix_short.tsv")
+        with open(short, "w") as handle:
+            handle.write("\n".join("\t".join(row) for row in [self.fix_header] + self.fix_rows[1:]) + "\n")
+        returncode, output = run(self.def_file, "--record", self.record, "--lef", *self.lefs, "--fix", short,
+                                 label="fix_short")
+        failures = failures_of(output)
+        print("\n".join(f"  {line}" for line in failures))
+        self.assertEqual(returncode, 1, output)
+        self.assertIn(f"fix record gives no row for {dropped[column['instance']]} pin {dropped[column['pin']]}",
+                      failures)
+
+        # Tie a pin that the fix wires
+        index = next((index for index, row in enumerate(self.fix_rows) if row[column["net"]] not in ("tie", "-")),
+                     None)
+        if index is None:
+            return
+        changed = [list(row) for row in self.fix_rows]
+        changed[index][column["net"]] = "tie"
+        tied = os.path.join(self.work, "fix_tied.tsv")
+        with open(tied, "w") as handle:
+            handle.write("\n".join("\t".join(row) for row in [self.fix_header] + changed) + "\n")
+        returncode, output = run(self.def_file, "--record", self.record, "--lef", *self.lefs, "--fix", tied,
+                                 label="fix_tied")
+        failures = failures_of(output)
+        print("\n".join(f"  {line}" for line in failures))
+        self.assertEqual(returncode, 1, output)
+        row = changed[index]
+        self.assertTrue(any(line.startswith(f"{row[column['instance']]} ") and f" {row[column['pin']]} " in line
+                            and "fix record ties it to" in line for line in failures), output)
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
