@@ -271,7 +271,7 @@ def check_layers(design, settings, report):
                  f"routing layers {low} to {high} (expected {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]})")
 
 
-def check_chains(design, report, record):
+def check_chains(design, report, record, used=frozenset()):
     """Trace each chain from scan_in[i] through buffers, scan flops and lockup latches to scan_out[i]."""
     components = design["components"]
     pins_on = {}
@@ -305,7 +305,7 @@ def check_chains(design, report, record):
         return found
 
     scan_flops = {name for name, component in components.items()
-                  if component["master"].startswith("SDF") and not name.startswith("spare_")}
+                  if component["master"].startswith("SDF") and (not name.startswith("spare_") or name in used)}
     on_chain = set()
     chains = {}
     for index in range(CHAIN_COUNT):
@@ -351,7 +351,9 @@ def check_chains(design, report, record):
                 if any(components.get(instance, {}).get("master", "").startswith("TIELO") and pin == "L"
                        for instance, pin in pins)}
     spare_flops = sorted(name for name, component in components.items()
-                         if component["master"].startswith("SDF") and name.startswith("spare_"))
+                         if component["master"].startswith("SDF") and name.startswith("spare_") and name not in used)
+    if used:
+        print(f"  info {len(used)} spare flops of the fix record are functional flops")
     loose = [name for name in spare_flops if name in on_chain
              or any(pins_on.get((name, pin)) not in tie_nets for pin in ("D", "SI", "SE", "CLK"))]
     report.check(not loose, f"{len(spare_flops) - len(loose)} of {len(spare_flops)} spare flops off the chains "
@@ -383,6 +385,7 @@ def main():
     parser.add_argument("--floorplan", action="store_true", help="the DEF is the floorplan: check the utilization")
     parser.add_argument("--chains", action="store_true", help="the chains are stitched: trace them")
     parser.add_argument("--record", help="chain record written by the stitching")
+    parser.add_argument("--fix", help="fix record of a metal-only ECO, whose spare flops are functional flops")
     args = parser.parse_args()
 
     lefs = []
@@ -404,7 +407,14 @@ def main():
     check_layers(design, settings, report)
     if args.chains:
         print("scan chains")
-        check_chains(design, report, args.record)
+        used = frozenset()
+        if args.fix:
+            with open(args.fix) as handle:
+                used = frozenset(line.split("\t")[1] for line in handle.readlines()[1:]
+                                 if line.split("\t")[2].startswith("SDFH"))
+            if not used:
+                raise SystemExit(f"check_floorplan: the fix record {args.fix} lists no spare flop")
+        check_chains(design, report, args.record, used)
 
     if report.failures:
         print(f"check_floorplan: FAIL, {report.failures} checks failed")

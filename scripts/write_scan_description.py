@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import csv
 import json
 import re
 import sys
@@ -243,6 +244,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells")
     parser.add_argument("--shift-sdc", required=True, help="SDC of the shift mode, for the held ports")
     parser.add_argument("--record", help="stitching record to compare with")
+    parser.add_argument("--fix", help="fix record of a metal-only ECO: its spare flops count as functional flops")
     parser.add_argument("--json", required=True)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -268,9 +270,17 @@ def main():
             f"{'inverted' if inverts else 'true'} at {end}")
 
     # Check that every scan flop is on exactly one chain
+    used = set()
+    if args.fix:
+        with open(args.fix) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+        used = {row["instance"] for row in rows if row["master"].startswith("SDFH")}
+        if not used:
+            raise SystemExit(f"write_scan_description: the fix record {args.fix} lists no spare flop")
+        say(f"{len(used)} spare flops of the fix record count as functional flops")
     on_chains = collections.Counter(e["instance"] for chain in chains for e in chain["elements"] if e["kind"] == "flop")
     all_flops = {name for name, (cell, _) in netlist.instances.items()
-                 if FLOP.match(cell) and not name.startswith("spare_")}
+                 if FLOP.match(cell) and (not name.startswith("spare_") or name in used)}
     twice = [name for name, count in on_chains.items() if count > 1]
     left = sorted(all_flops - set(on_chains))
     if twice or left:
@@ -280,7 +290,7 @@ def main():
 
     # Check that the spare flops stay off the chains with every input tied low
     spares = sorted(name for name, (cell, _) in netlist.instances.items()
-                    if FLOP.match(cell) and name.startswith("spare_"))
+                    if FLOP.match(cell) and name.startswith("spare_") and name not in used)
     loose = []
     for name in spares:
         drivers = {netlist.drivers.get(netlist.net(name, pin), (None, None))[0] for pin in ("D", "SI", "SE", "CLK")}
