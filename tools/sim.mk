@@ -18,7 +18,8 @@ XCHECK_TOP := ldpc_decoder_xcheck_tb
 XCHECK_FILES := tb/ldpc_decoder_xcheck_tb.sv
 
 # One line per run, with the run's name (as the sign-off names it) first
-list_runs = python3 -c 'import json; [print(p.strip().lstrip("+").replace(" +", ","), p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'
+BENCH_DESIGN ?= design.json
+list_runs = python3 -c 'import json; [print(p.strip().lstrip("+").replace(" +", ","), p) for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]]'
 
 # Judge a run's log: exit code zero, BENCH PASS last, no failure or error line
 define judge_run
