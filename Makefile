@@ -41,10 +41,10 @@ $(MACRO_VIEWS) &: scripts/macro_power_views.py
 
 # Run what CI runs
 # The steps run one after another. A step that needs an earlier one is skipped when that one failed.
-CI_STEPS = model-test demap-unit bench placement place equiv-place early check-floorplan spare-census-placed scan-shift \
-    check-faults mutants coverage
+CI_STEPS = model-test demap-unit eco-bench placement place equiv-place early check-floorplan spare-census-placed \
+    scan-shift check-faults eco-mutants eco-coverage
 CI_PLACED = place equiv-place early check-floorplan spare-census-placed scan-shift check-faults
-CI_NEEDS = mutants:bench coverage:bench $(addsuffix :placement,$(CI_PLACED))
+CI_NEEDS = eco-mutants:eco-bench eco-coverage:eco-bench $(addsuffix :placement,$(CI_PLACED))
 test:
 	@mkdir -p build
 	python3 scripts/run_steps.py $(CI_STEPS) --needs $(CI_NEEDS) --record build/test_steps.tsv
@@ -58,6 +58,7 @@ model-test:
 	python3 tests/test_final_checks.py
 	python3 tests/test_macro_power_views.py
 	python3 tests/test_compare_abstract.py
+	python3 tests/test_check_tests_first.py
 	python3 tests/test_check_spares.py SmallLayout
 
 # Run the bench and mutants through sign-off
@@ -150,11 +151,19 @@ shift-faults: $(NETLISTS)/3_place.v $(FLOW_RESULTS)/3_place.odb
 
 # Rebuild to GDS, mend by ECO and sign off
 # The ECO reads sign-off's own parasitics of the routed design, so a parasitics-only run on 6_final comes
-# first. The whole run then judges the ECO's database, and the project's own checks follow it.
+# first. Its database is release 1.3's, and release 1.3.1's metal-only ECO starts from it and is signed off
+# with the project's own checks (flow/metal_eco.mk).
 SIGNOFF_PARASITICS ?= build/signoff_full/parasitics
 SIGNOFF_FULL = $(patsubst %/parasitics,%,$(SIGNOFF_PARASITICS))
 FINAL_STAGE ?= 7_eco
 signoff: platform
+	$(MAKE) --no-print-directory final
+	$(SIGNOFF) -D stage=6_final --only parasitics --out $(SIGNOFF_FULL)
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-signoff
+
+# Sign off release 1.3 itself, as its own commit does
+signoff-release-1-3: platform
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) -D stage=6_final --only parasitics --out $(SIGNOFF_FULL)
 	$(MAKE) --no-print-directory eco
@@ -218,6 +227,7 @@ VIEW_DB = $(VIEW_RESULTS)/$(VIEW_STAGE).odb
 VIEW_PARASITICS = $(SIGNOFF_OUT)/parasitics
 VIEW_REPORT = $(SIGNOFF_OUT)/report.json
 VIEW_CHAINS = $(FLOW_RESULTS)/scan_chains.tsv
+VIEW_FIX ?=
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_LEFS = $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 RUN ?= unrecorded
@@ -253,7 +263,7 @@ views: $(VIEW_DB) $(VIEW_RESULTS)/$(VIEW_STAGE).def $(VIEW_RESULTS)/$(VIEW_STAGE
 	cp $(VIEW_RESULTS)/$(VIEW_STAGE).gds $(VIEWS)/ldpc_decoder.gds
 	$(PYTHON_EXE) scripts/check_gds_stack.py $(VIEWS)/ldpc_decoder.gds
 	python3 scripts/write_scan_description.py $(VIEWS)/ldpc_decoder.v --lef $(VIEW_LEFS) \
-	    --shift-sdc constraints/shift.sdc --record $(VIEW_CHAINS) \
+	    --shift-sdc constraints/shift.sdc --record $(VIEW_CHAINS) $(if $(VIEW_FIX),--fix $(VIEW_FIX)) \
 	    --json $(VIEWS)/ldpc_decoder_scan.json --table $(VIEWS)/ldpc_decoder_scan.txt
 	python3 scripts/write_manifest.py $(VIEWS) --stage $(VIEW_STAGE) --run $(RUN) --skip 'logs/*' \
 	    --source '*.gds=$(VIEW_RESULTS)/$(VIEW_STAGE).gds' \
@@ -336,3 +346,6 @@ abstract-compare:
 
 abstract-compare-fault:
 	ABSTRACT_LEF=$(VIEWS)/ldpc_decoder.lef python3 tests/test_compare_abstract.py
+
+# Release 1.3.1, a metal-only ECO on release 1.3's database
+include flow/metal_eco.mk
