@@ -55,10 +55,12 @@ $(ECO_PATCH_DIR)/patched.def: $(ECO_FIX) $(ECO_SYNTH)/ldpc_decoder.v $(NETLISTS)
 	    --synth $(ECO_SYNTH)/ldpc_decoder.v --lib $(ECO_FUNCTION_LIBS) --spares $(SPARE_RECORD) \
 	    --chains $(FLOW_RESULTS)/scan_chains.tsv --out-def $@ --out-changed $(@D)/changed.txt \
 	    --out-fix $(ECO_RESULTS)/spare_fix.tsv --out-chains $(ECO_RESULTS)/scan_chains.tsv \
-	    --out-netlist-edits $(@D)/edits.tsv > $(@D)/spare_eco.log || { tail -n 30 $(@D)/spare_eco.log; exit 1; }
+	    --out-netlist-edits $(@D)/edits.tsv --out-registers $(ECO_RESULTS)/spare_registers.tsv \
+	    > $(@D)/spare_eco.log || { tail -n 30 $(@D)/spare_eco.log; exit 1; }
 	grep -v '^spare_eco: .* -> ' $(@D)/spare_eco.log | tail -n 12
 
-$(ECO_PATCH_DIR)/changed.txt $(ECO_RESULTS)/spare_fix.tsv $(ECO_RESULTS)/scan_chains.tsv: $(ECO_PATCH_DIR)/patched.def
+$(ECO_PATCH_DIR)/changed.txt $(ECO_RESULTS)/spare_fix.tsv $(ECO_RESULTS)/scan_chains.tsv \
+    $(ECO_RESULTS)/spare_registers.tsv: $(ECO_PATCH_DIR)/patched.def
 
 # Route the changed nets below M6
 # Every other net is held as it is: the scratch layout makes it a special net with the same shapes, so that
@@ -136,13 +138,19 @@ eco-tests-first: eco/tb.patch scripts/eco_source.py platform
 	    --failing $(ECO_FAILING_RUNS) --pattern 'STATUS|resp|SLVERR|OKAY'
 
 # Prove the ECO's netlist equal to the patched RTL
+# The spare flops that stand for the new registers take those registers' names in a copy of the netlist.
+# Without the names the proof found no relation between the registers and ended undecided.
 ECO_EQ = $(EQ_WORK)/eco
 $(ECO_EQ)/reference/ref.v: $(ECO_SOURCE)/rtl.sha256 tools/checks.mk
 	$(call write_reference,$@,$(ECO_RTL_FILES))
 
+$(ECO_EQ)/8_eco_named.v: $(NETLISTS)/8_eco.v $(ECO_RESULTS)/spare_registers.tsv scripts/rename_instances.py
+	mkdir -p $(@D)
+	python3 scripts/rename_instances.py $< --names $(ECO_RESULTS)/spare_registers.tsv --output $@
+
 eco-equiv: $(ECO_EQ)/final/proved
-$(ECO_EQ)/final/proved: $(NETLISTS)/8_eco.v $(ECO_EQ)/reference/ref.v tools/equiv_job.yaml scripts/strip_ports.py
-	$(call prove_equal,$(@D),$<,$(ECO_EQ)/reference/ref.v,$(SYNTH_WORK)/stages)
+$(ECO_EQ)/final/proved: $(ECO_EQ)/8_eco_named.v $(ECO_EQ)/reference/ref.v tools/equiv_job.yaml scripts/strip_ports.py
+	$(call prove_equal,$(@D),$<,$(ECO_EQ)/reference/ref.v,$(ECO_SYNTH)/stages)
 	[ "$$(cat $(@D)/status)" = 0 ] && touch $@
 
 # Run the project's own checks on the ECO

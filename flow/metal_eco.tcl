@@ -74,8 +74,12 @@ foreach inst [get_cells spare_*_flop] {
 puts [format "metal_eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" [worst_slack -max] \
     [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_check_types -max_slew -max_capacitance -violators
-set new_nets [get_nets eco_*]
+set new_nets [get_nets -quiet eco_*]
 set worst [dict create setup 1e9 hold 1e9]
+if {[llength $new_nets] == 0} {
+    puts "metal_eco: FAIL, the layout has no new net"
+    exit 1
+}
 foreach {label delay} {setup max hold min} {
     foreach corner {SS FF} {
         set paths [find_timing_paths -through $new_nets -path_delay $delay -corner $corner -group_path_count 200 \

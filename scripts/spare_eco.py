@@ -532,6 +532,7 @@ def main():
     parser.add_argument("--out-fix", required=True, help="fix record: the spares used, pin by pin")
     parser.add_argument("--out-chains", required=True, help="scan chain record after the fix")
     parser.add_argument("--out-netlist-edits", help="edits as a table, for the log")
+    parser.add_argument("--out-registers", help="each register of the synthesis and the spare flop that stands for it")
     parser.add_argument("--seed", default="1")
     args = parser.parse_args()
 
@@ -972,6 +973,11 @@ def main():
                 row = dict(member, position=str(position))
                 handle.write("\t".join(row[column] for column in columns) + "\n")
                 position += 1
+    if args.out_registers:
+        with open(args.out_registers, "w") as handle:
+            handle.write("register\tinstance\n")
+            for register, gate in sorted(registers.items()):
+                handle.write(f"{register}\t{chosen[gate]['instance']}\n")
     if args.out_netlist_edits:
         with open(args.out_netlist_edits, "w") as handle:
             handle.write("instance\tpin\tnet\n")
