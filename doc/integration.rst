@@ -178,17 +178,21 @@ flops inverts its data.
 ========================= ====== ========= ===========================================
 chains                    length output    clock domains in chain order
 ========================= ====== ========= ===========================================
-3, 6, 9 and 12            786    true      ``clk`` (786)
-the other ten of 0 to 13  785    inverted  ``clk`` (785)
+3, 6, 9, 12 and 13        786    true      ``clk`` (786)
+eight others of 0 to 12   785    inverted  ``clk`` (785)
+11                        787    inverted  ``clk`` (787)
 14                        785    inverted  ``clk`` (772), lockup latch, ``s_axi_aclk`` (13)
-15                        786    true      ``clk`` (743), lockup latch, ``s_axi_aclk`` (43)
+15                        789    inverted  ``clk`` (743), lockup latch, ``s_axi_aclk`` (46)
 ========================= ====== ========= ===========================================
 
+Release 1.3.1 puts its six new registers on the chains by rewiring in
+metal: two on chain 11, one on chain 13 and three in the ``s_axi_aclk``
+part of chain 15. Chains 11, 13 and 15 are therefore longer than in release
+1.3, and chains 13 and 15 change their output polarity. A chip's test
+program for release 1.3 must take release 1.3.1's scan description.
 Release 1.3's chains keep release 1.2's lengths, polarity and clock domain
-split, but the clock tree stage deals the flops to the chains by leaf of a
-new tree, so which flops each chain holds, and their order, differ from
-release 1.2's. A chip's test program for release 1.2 must take release
-1.3's scan description. The 40 spare flops are on no chain.
+split, but hold other flops than release 1.2's. The 34 spare flops that
+release 1.3.1 leaves unused are on no chain.
 
 ``ldpc_decoder_scan.txt`` and ``.json`` in the hand-off views give every
 chain, and the JSON file every element in shift order.
@@ -275,7 +279,8 @@ south-west corner. Each spare is named ``spare_cNN_ROLE`` (for example
 ``spare_cNN_low``. Every spare input is on its cluster's tie net and every
 spare output is open, so no spare switches. The spare flops are on no scan
 chain, with D, SI, SE and CLK tied low, and the scan figures under Test count
-only the functional flops.
+only the functional flops. Release 1.3.1 uses 42 of these spares (below),
+and its six new registers count as functional flops.
 
 Metal-only ECOs
 ---------------
@@ -285,12 +290,70 @@ between them. No cell may be added, removed, moved, resized or swapped to
 another threshold voltage, spares included. A fix takes the spare inputs
 that it needs off their cluster's tie net, connects the spare outputs that
 it uses, and leaves every other spare input tied. A new register takes a
-cluster's ``SDFHx1`` with its CLK on a clock tree leaf net near it, and its
-SE and SI stay tied, so it stays off the scan chains. A new clock gate takes
-an ``ICGx1`` with its SE on ``test_mode``'s net, as the block's own clock
-gates have it. The fixed cells, the tree and every unchanged net keep their
-place and wiring, so the fix must be timed and signed off again on the
-routed database.
+cluster's ``SDFHx1`` with its CLK on a clock tree net near it, and joins a
+scan chain of its clock domain by rewiring the scan input of the flop ahead
+of which it stands, so that full scan holds. A new clock gate takes an
+``ICGx1`` with its SE on ``test_mode``'s net, as the block's own clock gates
+have it. The fixed cells, the tree and every unchanged net keep their place
+and wiring, so the fix must be timed and signed off again on the routed
+database.
+
+Release 1.3.1 shows the method (``flow/metal_eco.mk``). The fix is written
+gate by gate in ``eco/status_fix.txt`` against the nets of release 1.3's
+final netlist. ``scripts/spare_eco.py`` takes a spare for each gate, in the
+cluster that keeps its wires shortest, lets another spare stand in where it
+gives the same function with its spare inputs tied (an ``AOI22x1`` with
+paired inputs as a NOR2, say), and checks the patched netlist against the
+synthesis of the patched RTL, the fix's registers under every assignment of
+their inputs. Every changed net is then routed again on M2 to M5, with every
+other net held as it was, so the M6 and M7 masks and the V5 and V6 via
+masks stay those of release 1.3. A net that release 1.3 wires on M6 or M7
+is not taken: the fix takes another net of the same function, or the net
+ahead of a clock leaf's buffer.
+
+Release 1.3.1 STATUS register
+-----------------------------
+
+Release 1.3.1 adds STATUS at offset 0x04 (interface, section STATUS) on 42
+of release 1.3's 660 spares, in seven clusters by the AXI pins and between
+them and the frame control. It changes 93 nets: 42 new ones and 51 of
+release 1.3's that gain or lose a pin, each routed again on M2 to M5. No
+other net changed, and every M6, M7, V5 and V6 shape is release 1.3's, so
+only the masks from M1 to V4 are new.
+
+======== ===== ==================================================================================
+cluster  used  roles
+======== ===== ==================================================================================
+c01      9     STATUS address register and its decode, write data bit 0, write response, the
+               new AXI registers' clock buffer
+c05      3     read address decode, read data bit 0, read response
+c07      6     clear request seen register and its second delay buffer, DROPPED clear and keep
+c11      3     FAILED flag register, FAILED keep and read
+c12      4     DROPPED flag register, DROPPED and FAILED next state, read data bit 1
+c32      8     FAILED clear request register, write address decode, write data bit 1, read
+               address decode, read response
+c33      9     DROPPED clear request register, write address decode, write strobe, clear
+               request, clear request seen and its first delay buffer
+======== ===== ==================================================================================
+
+``build/flow/results/asap7/ldpc_decoder/release_1_3_1/spare_fix.tsv`` gives
+every used spare pin by pin, and ``make eco-spare-census`` holds the final
+DEF to it and checks every other spare as before. The 618 spares left are
+whole in 32 clusters. Their reach is 78.4 um, against 26.7 um in release
+1.3, since the seven clusters that the fix touched stand by the AXI pins and
+at the frame control: a further fix there takes spares from clusters
+farther off, or the cells that c01 to c33 leave.
+
+The three new ``clk`` registers hang on the leaf nets of release 1.3's tree
+that clock the flops ahead of which they stand in their chains. Every leaf
+of the ``s_axi_aclk`` tree is wired on M6, so the three new AXI registers
+hang on a spare buffer of their own (``spare_c01_buf``), fed from the net
+ahead of the tree's second level. In the ECO stage's own timing their clocks
+arrive 157.3 to 161.2 ps after the pin at FF, up to 11.8 ps before release 1.3's earliest AXI
+register (169.1 ps), and the latest AXI register's arrival at SS moves from
+366.6 to 372.2 ps. The ``clk`` tree's spread is unchanged (161.4 to 380.4
+ps). Two spare buffers delay the path from the clear requests into the
+``clk`` register that marks a request as seen, for hold between the clocks.
 
 Hand-off views
 --------------

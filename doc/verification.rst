@@ -524,6 +524,47 @@ takes the final DEF and fails the check on a copy without one cluster and
 on a copy with one spare flop resized to SDFHx2, and both run among
 ``make signoff``'s own checks.
 
+Release 1.3.1 STATUS bench
+--------------------------
+
+Release 1.3.1 adds STATUS, and its bench and RTL are patches on release 1.3
+(``eco/tb.patch`` and ``eco/rtl.patch``) that ``make eco-source`` applies to
+a copy. The bench was written from the specification and the interface
+description. Every run's counter check now reads STATUS too and compares it
+with a model of the flags, exact at the idle points where the check runs,
+every STATUS read must have bits 31:2 zero and be zero during a core reset,
+and the response model expects OKAY for reads and writes of 0x04. The run
+``axi`` ends with both resets and then the STATUS cases:
+
+================================ ===================================================================================
+part                             cases
+================================ ===================================================================================
+flags from frames                reset value 0; a decoded frame sets nothing; a failed frame sets FAILED alone, which stays through reads and later frames; a dropped frame sets DROPPED, and its blank frame FAILED
+writes                           a write of 0, with ``wstrb[0]`` low, of ones above bit 1 and with no strobes leaves the flags; each flag cleared alone with other strobes and data bits set; every write OKAY, CONFIG unchanged; the address first and the data first
+read and clear at one edge       the read returns the flags from before the clear, the next read zero
+clear timing                     a one-beat dropped frame replayed about 110 times after a core reset: counter reads place each event on its ``clk`` edge, the core's reset and beat are shifted by one cycle so that events fall on an AXI edge and between two, and the clear is swept over four AXI edges in all three channel orders; an event at the clearing ``clk`` edge stays set, one at the write's own edge is cleared, one at the request's second edge stays set
+core reset                       with both flags set, a read at the reset's entry edge returns 3 and reads inside it return 0 with OKAY, with every other access's response unchanged; a reset entered between two AXI edges; flags set again after it
+AXI reset                        the flags keep their values, and a clear accepted at the reset's entry edge still clears
+================================ ===================================================================================
+
+``make eco-tests-first`` runs the patched bench on release 1.3's RTL. All 12
+runs must fail there on a STATUS read or its response, and they do, each
+first with ``read of 0x04: rresp 10, expected 00`` (``axi`` at cycle 52,
+``workload`` at cycle 31,120). The clear timing sweep was seen to fail with
+the expected clear one ``clk`` edge early, one edge late, and with a read
+that sees its own edge's event. On the patched RTL all 12 runs pass in
+Verilator and in the four-state simulator, and the four-state check passes.
+The frame interval and latency stay 1,302 and 2,499 cycles.
+
+The new logic lies in the spare cells of the final layout, not in a netlist
+of its own. ``scripts/spare_eco.py`` compares every register, clock gate and
+memory input and every output of the patched netlist with the synthesis of
+the patched RTL over 4,096 random patterns, and the fix's ten registers
+(the six new ones and the four whose inputs it rewires) under every
+assignment of their inputs, up to 2^21. Sign-off then proves the final
+netlist equal to that synthesis and to the patched RTL, and runs the bench
+on the final netlist.
+
 Demapper lane unit run
 ----------------------
 
