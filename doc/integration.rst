@@ -338,10 +338,10 @@ c33      9     DROPPED clear request register, write address decode, write strob
 
 ``build/flow/results/asap7/ldpc_decoder/release_1_3_1/spare_fix.tsv`` gives
 every used spare pin by pin, and ``make eco-spare-census`` holds the final
-DEF to it and checks every other spare as before. The 618 spares left are
-whole in 32 clusters. Their reach is 78.4 um, against 26.7 um in release
-1.3, since the seven clusters that the fix touched stand by the AXI pins and
-at the frame control: a further fix there takes spares from clusters
+DEF to it and checks every other spare as before. Of the 618 spares left,
+33 clusters are whole, and their reach is 66.0 um (run 034), against 26.7
+um in release 1.3, since the seven clusters that the fix touched stand by
+the AXI pins and at the frame control: a further fix there takes spares from clusters
 farther off, or the cells that c01 to c33 leave.
 
 The three new ``clk`` registers hang on the leaf nets of release 1.3's tree

@@ -3,17 +3,43 @@ Release notes
 
 Each release of ``ldpc_decoder`` is one commit, and ``make signoff`` at that commit rebuilds its database from
 a clean checkout and signs it off. Check out the commit, make ``build/`` a folder or a link of its own, and run
-``make signoff``, then ``make views RUN=nnn`` for its hand-off views. Release 1.1 also needs ``make eco-views
-RUN=nnn`` for its views, since its database is release 1.0's with a functional ECO.
+``make signoff``, then ``make views RUN=nnn`` for its hand-off views. Releases 1.1 and 1.3.1 need ``make
+eco-views RUN=nnn`` for their views instead, since their databases are those of releases 1.0 and 1.3 with an
+ECO laid in.
 
 ======= ======== ============================================================== ================
 release commit   change                                                         signed off in
 ======= ======== ============================================================== ================
+1.3.1   this     STATUS register, as a metal-only ECO on release 1.3's spares   run 034
 1.3     3bbace7  spare cells for metal-only ECOs, memory hold at its cause      runs 032, 033
 1.2     953f48a  clock gating by valid data, logic power cut by 12%             runs 029, 030
 1.1     952dce8  SLVERR responses, as a functional ECO on release 1.0           runs 023, 026
 1.0     39e90ff  first release                                                  runs 020, 021
 ======= ======== ============================================================== ================
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with a STATUS register at offset 0x04: two sticky flags, DROPPED and FAILED,
+set by the events that the counters FRAMES_DROPPED and FRAMES_FAILED count and cleared by a write of ones, so
+that the chip's firmware learns in one read per decoder whether any frame was dropped or failed since it last
+looked (interface, section STATUS). Reads and writes of 0x04 get OKAY, where release 1.3 answered SLVERR.
+CONFIG, the counters, the data path and every other response are release 1.3's.
+
+The change lies in the metal layers alone. Release 1.3's base layers, every cell, fill and tap in its place,
+are taken as made: 42 of its 660 spare cells, in seven clusters near the AXI pins, carry the new logic, six of
+them flops that join scan chains 11, 13 and 15 by rewiring. Release 1.3's 93 changed nets are routed again on
+M2 to M5, so the masks of M6, M7, V5 and V6 are release 1.3's and only those from M1 to V4 are new. The
+release is a drop-in replacement for release 1.3 in the chip, with the same outline, pins, bumps, port
+budgets, frame interval and latency, but its scan chains 11, 13 and 15 are longer and chains 13 and 15
+change their output polarity, so a test program must take release 1.3.1's scan description.
+
+Its RTL and bench are patches on release 1.3's (``eco/rtl.patch``, ``eco/tb.patch``), and ``make signoff``
+rebuilds release 1.3's database byte for byte before the ECO stage lays the fix in. The bench's new checks
+fail on release 1.3's RTL in all 12 runs. Sign-off proves the final netlist equal to the patched RTL and to
+its synthesis, runs the bench on it, and holds it to release 1.3's base layers, pins, outline, ports and
+upper masks with no cell added, removed, moved or resized (run 034). Power rose by 0.012 mW to 43.326 mW,
+setup fell by 0.3 ps to +30.4 ps, and hold stayed +16.7 ps.
 
 Release 1.3
 -----------

@@ -42,6 +42,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 031_  make signoff: spare cells, hold goal missed  +30.4     0         +7.9       0         0         17,117 (48%)      commit 537b4f9
 032_  make signoff: release 1.3, ECO hold, PASS    +30.7     0         +16.7      0         0         17,191 (49%)      commit 9c49651
 033_  make signoff of release 1.3's commit         +30.7     0         +16.7      0         0         17,191 (49%)      commit 3bbace7
+034_  metal-only ECO of release 1.3.1, PASS        +30.4     0         +16.7      0         0         17,191 (49%)      commit f7df55a
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -74,6 +75,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _031: 031-release-1-3-spares.rst
 .. _032: 032-release-1-3-signoff.rst
 .. _033: 033-release-1-3-clean-checkout.rst
+.. _034: 034-release-1-3-1-metal-eco.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -113,3 +115,6 @@ same database.
 Run 031 is release 1.2's netlist laid out with the spare cells and the memories' new hold target, and run
 032 the same with the ECO stage mending hold to the goal. Their figures are those of sign-off. Run 033
 rebuilt release 1.3's commit from a clean checkout with the same database.
+
+Run 034 is release 1.3.1: release 1.3's database, rebuilt to the same DEF, with the STATUS register laid into
+its spare cells by the metal-only ECO stage. Its figures are those of its whole sign-off.
