@@ -542,7 +542,7 @@ part                             cases
 flags from frames                reset value 0; a decoded frame sets nothing; a failed frame sets FAILED alone, which stays through reads and later frames; a dropped frame sets DROPPED, and its blank frame FAILED
 writes                           a write of 0, with ``wstrb[0]`` low, of ones above bit 1 and with no strobes leaves the flags; each flag cleared alone with other strobes and data bits set; every write OKAY, CONFIG unchanged; the address first and the data first
 read and clear at one edge       the read returns the flags from before the clear, the next read zero
-clear timing                     a one-beat dropped frame replayed about 110 times after a core reset: counter reads place each event on its ``clk`` edge, the core's reset and beat are shifted by one cycle so that events fall on an AXI edge and between two, and the clear is swept over four AXI edges in all three channel orders; an event at the clearing ``clk`` edge stays set, one at the write's own edge is cleared, one at the request's second edge stays set
+clear timing                     a one-beat dropped frame replayed about 110 times after a core reset: counter reads place each event on its ``clk`` edge, the core's reset and beat are shifted by one cycle so that events fall on an AXI edge and between two, and the clear is swept over four AXI edges in all three channel orders; an event at the clearing ``clk`` edge stays set, one at the write's own edge is cleared, one at the request's second edge stays set; each flag cleared alone just before an event on an odd ``clk`` edge stays set
 core reset                       with both flags set, a read at the reset's entry edge returns 3 and reads inside it return 0 with OKAY, with every other access's response unchanged; a reset entered between two AXI edges; flags set again after it
 AXI reset                        the flags keep their values, and a clear accepted at the reset's entry edge still clears
 ================================ ===================================================================================
@@ -555,6 +555,42 @@ the expected clear one ``clk`` edge early, one edge late, and with a read
 that sees its own edge's event. On the patched RTL all 12 runs pass in
 Verilator and in the four-state simulator, and the four-state check passes.
 The frame interval and latency stay 1,302 and 2,499 cycles.
+
+Sign-off's random mutant draw took no mutant in the STATUS logic (30 of 30
+and 19 of 20 caught, mutant 95 the survivor as before), so 17 hand-made
+faults of the new RTL were each run through all 12 runs in Verilator. The
+first bench caught 15. The two survivors were real gaps: a seen register
+that takes only one request bit, or the AND of both, lets a clear of one
+flag alone act at both ``clk`` edges and wipe an event of the first, and
+every clear of the timing sweep wrote both bits. The sweep now also clears
+each flag alone at the AXI edge before its event's odd ``clk`` edge and
+expects the flag kept, and both faults fail in ``axi``.
+
+==== ============================================================= =========================
+#    fault                                                         caught by
+==== ============================================================= =========================
+1    clear without the seen term, acting at both ``clk`` edges      ``axi``
+2    no seen register, the request taken one cycle late            ``axi``
+3    clear at the second ``clk`` edge only                         ``axi``
+4    clear request without ``wstrb[0]``                            ``axi``
+5    clear request without the STATUS address                      ``reset_axi``
+6    clear request without the write taking effect                 ``axi``
+7    write data bits 0 and 1 swapped                               ``axi``
+8    the two flags' events swapped                                 8 of 12 runs
+9    a clear winning over an event at the same edge                ``axi``
+10   flags kept through the core reset                             ``axi``, ``reset_core``
+11   STATUS read not zero during a core reset                      ``axi``
+12   read bits 0 and 1 swapped                                     8 of 12 runs
+13   SLVERR still answered to a write of STATUS                    ``axi``
+14   STATUS left out of the listed reads                           all 12 runs
+15   STATUS address register loaded at every edge                  ``axi``
+16   seen register from request bit 0 alone                        ``axi``, after the fix
+17   seen register from the AND of both request bits               ``axi``, after the fix
+==== ============================================================= =========================
+
+Only ``reset_axi`` catches fault 5, through its writes of ones to other
+offsets while FAILED is set. The faults ran in Verilator only, which starts
+every flop at zero.
 
 The new logic lies in the spare cells of the final layout, not in a netlist
 of its own. ``scripts/spare_eco.py`` compares every register, clock gate and

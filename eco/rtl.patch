@@ -99,7 +99,7 @@
  
 +  // Set a STATUS flag with each count of FRAMES_DROPPED or FRAMES_FAILED
 +  // A clear request from the AXI domain lasts one AXI cycle, two clk edges. Only the first of them clears, so an
-+  // event at the second edge stays set.
++  // event at the first edge is not cleared again at the second.
 +  logic status_clear_seen;
 +  logic [1:0] status_events;
 +

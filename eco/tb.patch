@@ -222,7 +222,7 @@
      expect_read(ADDR_CONFIG, CONFIG_RESET, "CONFIG before the second AXI reset");
      pulse_axi_reset();
      access_after_axi_release(ADDR_CONFIG, set_config[0], 8'h01, RESP_OKAY, RESP_SLVERR, 0);
-@@ -2248,6 +2284,465 @@
+@@ -2248,6 +2284,479 @@
      check_pair("reset_axi: first cycle after the AXI reset", write_address, read_address, bresp, rresp, data, expected);
    endtask
  
@@ -352,7 +352,8 @@
 +  localparam int ORDER_DATA_FIRST = 2;
 +
 +  task automatic replay_drop(input int shift, input logic [7:0] read_address, input int read_at, input int clear_order, input int clear_at,
-+                             output logic [31:0] read_value, output logic [31:0] status, output longint valid_edge);
++                             output logic [31:0] read_value, output logic [31:0] status, output longint valid_edge,
++                             input logic [31:0] clear_data = STATUS_BITS);
 +    longint anchor;
 +    longint anchor_core;
 +    int seq;
@@ -389,7 +390,7 @@
 +        if (clear_order != REPLAY_NONE)
 +          fork
 +            send_write_address(ADDR_STATUS, address_delay, edges[2], dropped[2]);
-+            send_write_data(STATUS_BITS, 4'hF, data_delay, edges[3], dropped[3]);
++            send_write_data(clear_data, 4'hF, data_delay, edges[3], dropped[3]);
 +            take_write_response(0, edges[4], dropped[4]);
 +          join
 +      end
@@ -569,6 +570,19 @@
 +    for (int flag = 0; flag < 2; flag++)
 +      if (at_clear_edge[flag] == 0 || at_write_edge[flag] == 0)
 +        error($sformatf("bench: the sweep of STATUS bit %0d met no event at the clearing edge or none at the write's edge", flag));
++
++    // Clear each flag alone at the core edge of its event, which must keep it
++    for (int shift = 0; shift < 2; shift++)
++      for (int flag = 0; flag < 2; flag++) begin
++        event_edge = (flag == 0) ? dropped_edge[shift] : failed_edge[shift];
++        if (event_edge % 2 == 1) begin
++          replay_drop(shift, 0, REPLAY_NONE, ORDER_TOGETHER, int'((event_edge - 1) / 2), value, status, unused_edge, 32'(1) << flag);
++          $display("status: clear of bit %0d alone at its event's core edge %0d (shift %0d) left 0x%0h", flag, event_edge, shift, status);
++          if (status !== STATUS_BITS)
++            error($sformatf("STATUS 0x%08h after a clear of bit %0d alone at core edge %0d of its event (shift %0d), expected 0x%08h",
++                            status, flag, event_edge, shift, STATUS_BITS));
++        end
++      end
 +  endtask
 +
 +  // Core reset with both flags set while the AXI side runs
@@ -688,7 +702,7 @@
    // Bench state
    // Every variable is set here at time zero, because gate-level runs start
    // the bench's own variables from random values too.
-@@ -2338,7 +2833,11 @@
+@@ -2338,7 +2847,11 @@
        "noisy": run_noisy();
        "backpressure": run_backpressure();
        "gaps": run_gaps();

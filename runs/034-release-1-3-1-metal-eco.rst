@@ -105,8 +105,12 @@ through all 16 chains (chain 11 787 flops, chain 13 786, chain 15 789), the four
 share and stack, the floorplan check with the fix record, the spare census against the fix record and its
 faults (a spare outside the record connected fails), the bench figures and the drop estimate.
 
-Sign-off's mutant draw took no mutant in the new logic, so the STATUS logic's own hand-made mutants are
-listed in the verification document.
+Sign-off's mutant draw took no mutant in the new logic. Of 17 hand-made faults of the STATUS logic the bench
+caught 15; the two survivors, a seen register fed by one request bit or by the AND of both, led to a further
+check of the timing sweep (each flag cleared alone), which catches both (verification document, section
+Release 1.3.1 STATUS bench). That check and a corrected comment in the RTL patch came after this run: the
+synthesis of the patched RTL and the final DEF stayed byte for byte the same, and the release's commit was
+signed off from a clean checkout with them.
 
 Hand-off views
 --------------
