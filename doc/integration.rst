@@ -358,13 +358,14 @@ ps). Two spare buffers delay the path from the clear requests into the
 Hand-off views
 --------------
 
-``make views`` writes the views of the signed-off database to
-``build/views/``. Run it after ``make signoff``, and give the sign-off run's
-number as ``RUN`` (``make views RUN=nnn``) so that the manifest names it.
-Every view is timed on the parasitics that sign-off extracted, which go out
-with it, and each Liberty view comes from a layout session of its own.
-``make abstract-compare`` then checks that the LEF abstract keeps release
-1.1's outline and pins.
+``make eco-views`` writes release 1.3.1's views of the signed-off database
+to ``build/eco/views/`` (``make views`` writes release 1.3's to
+``build/views/``). Run it after ``make signoff``, and give the sign-off
+run's number as ``RUN`` (``make eco-views RUN=nnn``) so that the manifest
+names it. Every view is timed on the parasitics that sign-off extracted,
+which go out with it, and each Liberty view comes from a layout session of
+its own. ``make eco-abstract-compare`` then checks that the LEF abstract
+keeps release 1.1's outline and pins.
 
 ============================== ==================================================================
 file                           view
@@ -399,7 +400,7 @@ late, 0.95 early), while the clock-to-output and clock tree arcs do not
 (run 022). Derate the delay arcs at the top as you derate your own cells,
 and leave the setup and hold arcs as they are. Timed so, the views agree
 with the block's own timing within 1 ps at SS, TT and FF (runs 022, 025,
-029 and 032). Each corner's view is written in a session that loads that corner
+029 and 032), and within 1.01 ps for release 1.3.1 (run 034). Each corner's view is written in a session that loads that corner
 alone. From release 1.1 the
 views carry no arcs for ``rst_n`` and ``s_axi_aresetn``, because both are
 asynchronous and enter their own synchronizers. Their rules are under

@@ -117,7 +117,7 @@ Hand-off views
 
 ``make eco-views RUN=034`` wrote release 1.3.1's views from this database, its scan description with the six
 new flops on chains 11, 13 and 15 from the fix record. ``make eco-views-compare`` compared 276 arcs at SS, TT
-and FF with the block's own timing and found no difference over 3 ps, ``make eco-views-timing`` timed the
+and FF with the block's own timing, setup and hold within 0.46 ps and delays within 1.01 ps, ``make eco-views-timing`` timed the
 database with each corner's numeric SDC within 1.3 ps of sign-off's worst setup and hold (FF: setup 166.7,
 hold 15.5 ps against 166.8 and 16.7 ps), and ``make eco-abstract-compare`` found the LEF abstract's 241 pins
 and outline equal to release 1.1's.
