@@ -10,7 +10,7 @@ ECO laid in.
 ======= ======== ============================================================== ================
 release commit   change                                                         signed off in
 ======= ======== ============================================================== ================
-1.3.1   this     STATUS register, as a metal-only ECO on release 1.3's spares   run 034
+1.3.1   1aa5fe8  STATUS register, as a metal-only ECO on release 1.3's spares   runs 034, 036
 1.3     3bbace7  spare cells for metal-only ECOs, memory hold at its cause      runs 032, 033
 1.2     953f48a  clock gating by valid data, logic power cut by 12%             runs 029, 030
 1.1     952dce8  SLVERR responses, as a functional ECO on release 1.0           runs 023, 026
@@ -40,6 +40,12 @@ fail on release 1.3's RTL in all 12 runs. Sign-off proves the final netlist equa
 its synthesis, runs the bench on it, and holds it to release 1.3's base layers, pins, outline, ports and
 upper masks with no cell added, removed, moved or resized (run 034). Power rose by 0.012 mW to 43.326 mW,
 setup fell by 0.3 ps to +30.4 ps, and hold stayed +16.7 ps.
+
+At commit 1aa5fe8, ``make signoff`` from a clean checkout with an empty home folder exited 0 after 58 minutes
+with SIGNOFF PASS, release 1.3's DEF and release 1.3.1's final DEF byte for byte those of run 034, every
+recorded figure matched and the project's own checks passed (run 036). ``make eco-views RUN=034`` writes
+its views, which agree with the block's own timing within 0.46 ps for setup and hold and 1.01 ps for delays,
+and whose abstract keeps release 1.1's outline and pins.
 
 Release 1.3
 -----------

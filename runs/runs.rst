@@ -43,6 +43,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 032_  make signoff: release 1.3, ECO hold, PASS    +30.7     0         +16.7      0         0         17,191 (49%)      commit 9c49651
 033_  make signoff of release 1.3's commit         +30.7     0         +16.7      0         0         17,191 (49%)      commit 3bbace7
 034_  metal-only ECO of release 1.3.1, PASS        +30.4     0         +16.7      0         0         17,191 (49%)      commit f7df55a
+036_  make signoff of release 1.3.1's commit       +30.4     0         +16.7      0         0         17,191 (49%)      commit 1aa5fe8
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -76,6 +77,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _032: 032-release-1-3-signoff.rst
 .. _033: 033-release-1-3-clean-checkout.rst
 .. _034: 034-release-1-3-1-metal-eco.rst
+.. _036: 036-release-1-3-1-clean-checkout.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -117,4 +119,6 @@ Run 031 is release 1.2's netlist laid out with the spare cells and the memories'
 rebuilt release 1.3's commit from a clean checkout with the same database.
 
 Run 034 is release 1.3.1: release 1.3's database, rebuilt to the same DEF, with the STATUS register laid into
-its spare cells by the metal-only ECO stage. Its figures are those of its whole sign-off.
+its spare cells by the metal-only ECO stage. Its figures are those of its whole sign-off. Run 036 rebuilt
+release 1.3.1's commit from a clean checkout with the same database. Number 035 was a clean-checkout run of
+an earlier commit, stopped when the bench gained a check.
