@@ -34,10 +34,15 @@ module axi_regs (
   input  logic [31:0] count_frames_failed,
   input  logic [31:0] count_frames_dropped,
   input  logic [31:0] count_iterations,
-  input  logic        core_reset_active
+  input  logic        core_reset_active,
+
+  // STATUS flags of the core domain
+  output logic [1:0]  status_clear,
+  input  logic [1:0]  status_flags
 );
 
   localparam logic [7:0] CONFIG_OFFSET = 8'h00;
+  localparam logic [7:0] STATUS_OFFSET = 8'h04;
   localparam logic [7:0] FRAMES_OUT_OFFSET = 8'h10;
   localparam logic [7:0] FRAMES_FAILED_OFFSET = 8'h14;
   localparam logic [7:0] FRAMES_DROPPED_OFFSET = 8'h18;
@@ -47,6 +52,7 @@ module axi_regs (
   logic        clk_read;
   logic        address_held;
   logic        address_config;
+  logic        address_status;
   logic        data_held;
   logic [6:0]  data_fields;
   logic [2:0]  data_strobes;
@@ -56,6 +62,7 @@ module axi_regs (
   logic        data_take;
   logic        write_now;
   logic        write_config;
+  logic        write_status;
   logic [6:0]  write_fields;
   logic [2:0]  write_strobes;
   logic        read_take;
@@ -73,6 +80,7 @@ module axi_regs (
   // Write at the edge where the second channel is accepted
   assign write_now = (address_take || address_held) && (data_take || data_held);
   assign write_config = address_take ? (s_axi_awaddr == CONFIG_OFFSET) : address_config;
+  assign write_status = address_take ? (s_axi_awaddr == STATUS_OFFSET) : address_status;
   assign write_fields = data_take ? {s_axi_wdata[16], s_axi_wdata[11:8], s_axi_wdata[1:0]} : data_fields;
   assign write_strobes = data_take ? s_axi_wstrb[2:0] : data_strobes;
 
@@ -88,8 +96,10 @@ module axi_regs (
     end
 
   always_ff @(posedge s_axi_aclk)
-    if (address_take)
+    if (address_take) begin
       address_config <= s_axi_awaddr == CONFIG_OFFSET;
+      address_status <= s_axi_awaddr == STATUS_OFFSET;
+    end
 
   clock_gate u_data_gate (
     .clk         (s_axi_aclk),
@@ -118,12 +128,18 @@ module axi_regs (
         config_early_stop <= write_fields[6];
     end
 
-  // Answer SLVERR to a write anywhere but CONFIG
+  // Request the STATUS bits that a write clears for the next AXI cycle
+  // The flags live in the core domain, which acts on the request's first clk edge. A new write is not accepted
+  // before the response is taken, so a request never lasts two AXI cycles in a row.
+  always_ff @(posedge s_axi_aclk)
+    status_clear <= {2{write_now && write_status && write_strobes[0]}} & write_fields[1:0];
+
+  // Answer SLVERR to a write anywhere but CONFIG and STATUS
   always_ff @(posedge s_axi_aclk)
     if (!rst_n)
       write_error <= 1'b0;
     else if (write_now)
-      write_error <= !write_config;
+      write_error <= !(write_config || write_status);
 
   assign s_axi_bvalid = bvalid && rst_n;
   assign s_axi_bresp = {write_error, 1'b0};
@@ -136,6 +152,7 @@ module axi_regs (
     read_listed = 1'b1;
     case (s_axi_araddr)
       CONFIG_OFFSET:         read_value = {15'd0, config_early_stop, 4'd0, config_max_iter, 6'd0, config_offset};
+      STATUS_OFFSET:         read_value = core_reset_active ? 32'd0 : {30'd0, status_flags};
       FRAMES_OUT_OFFSET:     read_value = core_reset_active ? 32'd0 : count_frames_out;
       FRAMES_FAILED_OFFSET:  read_value = core_reset_active ? 32'd0 : count_frames_failed;
       FRAMES_DROPPED_OFFSET: read_value = core_reset_active ? 32'd0 : count_frames_dropped;

@@ -42,6 +42,8 @@ module frame_ctrl (
   output logic [31:0] count_frames_failed,
   output logic [31:0] count_frames_dropped,
   output logic [31:0] count_iterations,
+  input  logic [1:0]  status_clear,
+  output logic [1:0]  status_flags,
 
   // message memory
   output logic        phase,
@@ -781,5 +783,22 @@ module frame_ctrl (
       count_iterations <= 32'd0;
     else
       count_iterations <= count_iterations + 32'(report_iterations[report_read]);
+
+  // Set a STATUS flag with each count of FRAMES_DROPPED or FRAMES_FAILED
+  // A clear request from the AXI domain lasts one AXI cycle, two clk edges. Only the first of them clears, so an
+  // event at the first edge is not cleared again at the second.
+  logic status_clear_seen;
+  logic [1:0] status_events;
+
+  assign status_events = {frame_offered && report_fail[report_read], frame_dropped};
+
+  always_ff @(posedge clk)
+    status_clear_seen <= |status_clear;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      status_flags <= 2'b00;
+    else
+      status_flags <= status_events | (status_flags & ~(status_clear & {2{!status_clear_seen}}));
 
 endmodule

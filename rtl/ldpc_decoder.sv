@@ -109,6 +109,8 @@ module ldpc_decoder (
   logic [31:0]   count_frames_out;
   logic [31:0]   count_frames_failed;
   logic [31:0]   count_frames_dropped;
+  logic [1:0]    status_clear;
+  logic [1:0]    status_flags;
   logic [31:0]   count_iterations;
 
   // decoder core
@@ -298,6 +300,8 @@ module ldpc_decoder (
     .count_frames_failed    (count_frames_failed),
     .count_frames_dropped   (count_frames_dropped),
     .count_iterations       (count_iterations),
+    .status_clear           (status_clear),
+    .status_flags           (status_flags),
     .phase                  (phase),
     .access_valid           (access_valid),
     .access_load            (access_load),
@@ -501,7 +505,9 @@ module ldpc_decoder (
     .count_frames_failed  (count_frames_failed),
     .count_frames_dropped (count_frames_dropped),
     .count_iterations     (count_iterations),
-    .core_reset_active    (core_reset_active)
+    .core_reset_active    (core_reset_active),
+    .status_clear         (status_clear),
+    .status_flags         (status_flags)
   );
 
 endmodule
