@@ -9,7 +9,13 @@ SYNTHESIZE = TOOL_THREADS=$(TOOL_THREADS) RTL_INCLUDE_DIRS="$(RTL_INCLUDES)" \
 
 # Run layout scripts in laypnr
 PNR_EXE := $(shell which laypnr)
-LAYOUT_TCL = $(PNR_EXE) -threads $(TOOL_THREADS) -exit
+LAYOUT_TCL = LAYER_PARASITICS_FILE=$(LAYER_PARASITICS) $(PNR_EXE) -threads $(TOOL_THREADS) -exit
+
+# Let the estimates foretell sign-off's extraction
+# laypnr's estimates take the extraction rules that sign-off extracts with, so the clock arrivals of the tree
+# stage and global route are those of the routed block within a few ps. Every stage and report reads this file
+# in place of the platform's setRC.tcl.
+LAYER_PARASITICS = $(abspath tools/parasitics.tcl)
 
 # Run the ORFS make flow on laypnr
 # The flow takes gatesyn's netlist as given, and the two -o keep make from rebuilding it with Yosys.
@@ -23,6 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     PROJECT_ROOT=$(CURDIR) \
     RTL_FILES="$(RTL_FILES)" \
     OPENROAD_EXE=$(PNR_EXE) \
+    LAYER_PARASITICS_FILE=$(LAYER_PARASITICS) \
     NUM_CORES=$(TOOL_THREADS) \
     SYNTH_NETLIST_FILES=$(ORFS_RESULTS)/1_synth.v \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*" \
