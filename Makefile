@@ -31,7 +31,7 @@ LIMITS = signoff/ldpc_decoder.limits.toml
 .PHONY: ir-final test model-test mutants coverage placement place-checks equiv equiv-synth equiv-place equiv-fault early \
     scan-shift check-faults layout-faults shift-faults signoff scan-shift-final final-checks bench-figures views \
     views-timing views-compare views-compare-fault power-breakdown abstract-compare abstract-compare-fault \
-    spare-census spare-census-placed spare-faults
+    spare-census spare-census-placed spare-faults eco-tools-test hold-targets
 
 # Give sign-off the memories' timing views without the kit's placeholder power
 MACRO_VIEWS = $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram_256x64,build/macro_views/$(macro).lib)
@@ -41,10 +41,10 @@ $(MACRO_VIEWS) &: scripts/macro_power_views.py
 
 # Run what CI runs
 # The steps run one after another. A step that needs an earlier one is skipped when that one failed.
-CI_STEPS = model-test demap-unit eco-bench placement place equiv-place early check-floorplan spare-census-placed \
-    scan-shift check-faults eco-mutants eco-coverage
+CI_STEPS = model-test demap-unit bench placement place equiv-place early check-floorplan spare-census-placed \
+    scan-shift check-faults eco-tools-test mutants coverage
 CI_PLACED = place equiv-place early check-floorplan spare-census-placed scan-shift check-faults
-CI_NEEDS = eco-mutants:eco-bench eco-coverage:eco-bench $(addsuffix :placement,$(CI_PLACED))
+CI_NEEDS = mutants:bench coverage:bench $(addsuffix :placement,$(CI_PLACED))
 test:
 	@mkdir -p build
 	python3 scripts/run_steps.py $(CI_STEPS) --needs $(CI_NEEDS) --record build/test_steps.tsv
@@ -151,38 +151,53 @@ shift-faults: $(NETLISTS)/3_place.v $(FLOW_RESULTS)/3_place.odb
 
 # Rebuild to GDS, mend by ECO and sign off
 # The ECO reads sign-off's own parasitics of the routed design, so a parasitics-only run on 6_final comes
-# first. Its database is release 1.3's, and release 1.3.1's metal-only ECO starts from it and is signed off
-# with the project's own checks (flow/metal_eco.mk).
+# first. The project's own checks run after sign-off, whatever its verdict.
 SIGNOFF_PARASITICS ?= build/signoff_full/parasitics
 SIGNOFF_FULL = $(patsubst %/parasitics,%,$(SIGNOFF_PARASITICS))
 FINAL_STAGE ?= 7_eco
+OWN_CHECKS = scan-shift-final bench-xcheck final-checks check-floorplan spare-census spare-faults hold-targets \
+    bench-figures ir-final
 signoff: platform
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) -D stage=6_final --only parasitics --out $(SIGNOFF_FULL)
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-signoff
-
-# Sign off release 1.3 itself, as its own commit does
-signoff-release-1-3: platform
-	$(MAKE) --no-print-directory final
-	$(SIGNOFF) -D stage=6_final --only parasitics --out $(SIGNOFF_FULL)
-	$(MAKE) --no-print-directory eco
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT); status=$$?; \
-	python3 scripts/run_steps.py scan-shift-final bench-xcheck final-checks check-floorplan spare-census spare-faults \
-	    bench-figures ir-final --record build/signoff_steps.tsv || status=1; exit $$status
+	python3 scripts/run_steps.py $(OWN_CHECKS) --record build/signoff_steps.tsv || status=1; exit $$status
+
+# Run the metal-only ECO tools on a small layout
+# The test builds a block of its own on the platform copy, with spare clusters as the floorplan makes them,
+# maps a fix onto them, routes it and takes the spare census. The router runs with two threads.
+ECO_TOOLS_WORK = build/eco_tools_test
+eco-tools-test: platform
+	ECO_TECH_LEF=$(PLATFORM_TECH_LEF) ECO_CELL_LEFS="$(FLOW_CELL_LEFS)" \
+	    ECO_LIBS="$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))" \
+	    ECO_ROUTER="$(PNR_EXE) -threads 2 -exit" ECO_TEST_WORK=$(ECO_TOOLS_WORK) python3 tests/test_eco_tools.py
+
+# Hold the final database's hold buffers to the release's targets
+# Release 1.2 had 1,064 hold buffers between registers and 2,306 in all.
+hold-targets:
+	$(MAKE) --no-print-directory hold-census HOLD_STAGE=$(FINAL_STAGE) \
+	    HOLD_LIMITS="--max-total 2306 --max-class register=1100"
 
 # Count the spare cells and measure their reach
 # The check holds a stage's DEF to the spare record that the floorplan wrote: every spare in its place with its
-# master, its inputs tied low in its own cluster and its outputs open, and a whole cluster within 30 um of every
-# placed logic cell.
+# master, its inputs tied low in its own cluster and its outputs open, a whole cluster within 30 um of every
+# placed logic cell, and enough spare flops and gates beside the AXI register block. The spares' share of the
+# placed cells is judged on the final database, which holds the tree's and the repairs' cells too.
 SPARE_STAGE ?= $(FINAL_STAGE)
 SPARE_WORK = build/spares
 SPARE_RECORD = $(FLOW_RESULTS)/spare_cells.tsv
+SPARE_MAX_SHARE = 1.5
+SPARE_NEAR_BLOCK = u_axi_regs.
+SPARE_NEAR_DISTANCE = 40
+SPARE_NEAR_FLOPS = 12
+SPARE_NEAR_GATES = 72
 spare-census: $(FLOW_RESULTS)/$(SPARE_STAGE).def $(SPARE_RECORD) scripts/check_spares.py
 	mkdir -p $(SPARE_WORK)
 	python3 scripts/check_spares.py $< --record $(SPARE_RECORD) --lef $(FLOW_CELL_LEFS) \
 	    --chains $(FLOW_RESULTS)/scan_chains$(if $(filter 3_place,$(SPARE_STAGE)),_3_place).tsv \
-	    --json $(SPARE_WORK)/$(SPARE_STAGE).json
+	    $(if $(filter $(FINAL_STAGE),$(SPARE_STAGE)),--max-share $(SPARE_MAX_SHARE)) --near-block $(SPARE_NEAR_BLOCK) --near-distance $(SPARE_NEAR_DISTANCE) \
+	    --near-flops $(SPARE_NEAR_FLOPS) --near-gates $(SPARE_NEAR_GATES) --json $(SPARE_WORK)/$(SPARE_STAGE).json
 
 spare-census-placed:
 	$(MAKE) --no-print-directory spare-census SPARE_STAGE=3_place
@@ -347,5 +362,3 @@ abstract-compare:
 abstract-compare-fault:
 	ABSTRACT_LEF=$(VIEWS)/ldpc_decoder.lef python3 tests/test_compare_abstract.py
 
-# Release 1.3.1, a metal-only ECO on release 1.3's database
-include flow/metal_eco.mk

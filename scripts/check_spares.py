@@ -514,6 +514,79 @@ def measure_reach(logic, clusters):
     return best, index, nearest
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def spare_kind(master):
+    if master.startswith(("SDF", "DFF")):
+        return "flop"
+    if master.startswith(("ICG", "TIE")):
+        return None
+    return "gate"
+
+
+def count_near_block(args, logic, rows, components, cells, scale, broken, used, fail):
+    """Count the sound spares, less those the fix uses, within the distance of a placed cell of a block"""
+    prefix, distance = args.near_block, args.near_distance
+    label = "unused spare" if args.fix else "spare"
+    block = [(x, y) for name, x, y in logic if unescape(name).startswith(prefix)]
+    figures = {"prefix": prefix, "distance_um": distance, "unused_only": bool(args.fix), "block_cells": len(block),
+               "flops": 0, "gates": 0, "flops_needed": args.near_flops, "gates_needed": args.near_gates,
+               "clusters": []}
+    if not block:
+        fail(f"no placed standard cell's name starts with {prefix}, so the spares near that block cannot be counted")
+        return figures
+
+    # Bucket the block's cells
+    # Every cell within the distance of a spare lies in the spare's own bucket or in one of its eight neighbours.
+    buckets = defaultdict(list)
+    for x, y in block:
+        buckets[(math.floor(x / distance), math.floor(y / distance))].append((x, y))
+
+    # Measure each sound spare's distance to the nearest cell of the block
+    clusters = {}
+    for row in rows:
+        instance = row["instance"]
+        kind = spare_kind(row["master"])
+        component = components.get(instance)
+        if kind is None or instance in broken or instance in used or component is None or component["x"] is None:
+            continue
+        size = cells.get(component["master"], {}).get("size")
+        if not size:
+            continue
+        x, y = centre(component, size, scale)
+        column, line = math.floor(x / distance), math.floor(y / distance)
+        nearest = min((abs(x - block_x) + abs(y - block_y) for step_x in (-1, 0, 1) for step_y in (-1, 0, 1)
+                       for block_x, block_y in buckets.get((column + step_x, line + step_y), ())), default=math.inf)
+        if nearest > distance:
+            continue
+        figures[f"{kind}s"] += 1
+        entry = clusters.setdefault(row["cluster"], {"cluster": row["cluster"], "flops": 0, "gates": 0,
+                                                     "nearest_um": nearest})
+        entry[f"{kind}s"] += 1
+        entry["nearest_um"] = min(entry["nearest_um"], nearest)
+
+    # Print the clusters that contribute
+    print(f"check_spares: {len(block)} placed cells of block {prefix}, {label}s within {distance:g} um by cluster")
+    print(f"  {'cluster':8s} {'flops':>6s} {'gates':>6s} {'nearest_um':>11s}")
+    for cluster, entry in sorted(clusters.items()):
+        print(f"  {cluster:8s} {entry['flops']:6d} {entry['gates']:6d} {entry['nearest_um']:11.2f}")
+        entry["nearest_um"] = round(entry["nearest_um"], 3)
+    figures["clusters"] = [entry for _, entry in sorted(clusters.items())]
+    print(f"check_spares: {figures['flops']} {label} flops (at least {args.near_flops}) and {figures['gates']} "
+          f"{label} gates (at least {args.near_gates}) within {distance:g} um of block {prefix}, "
+          f"from {len(clusters)} clusters")
+
+    # Judge both counts
+    names = ", ".join(sorted(clusters)) or "no cluster"
+    for kind, needed in (("flops", args.near_flops), ("gates", args.near_gates)):
+        if figures[kind] < needed:
+            fail(f"{figures[kind]} {label} {kind} within {distance:g} um of block {prefix} ({names}), "
+                 f"at least {needed} needed")
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description="check the spare cell clusters of a laid-out DEF against their record")
     parser.add_argument("def_file")
@@ -527,10 +600,27 @@ def main():
     parser.add_argument("--reach-left-limit", type=float, help="with --fix, largest distance from a logic cell to a "
                                                                "complete unused cluster in um; reported only if "
                                                                "not given")
+    parser.add_argument("--max-share", type=float, help="largest share of spares among the placed standard cells "
+                                                        "in percent; reported only if not given")
+    parser.add_argument("--near-block", help="instance name prefix of a block that needs spares near it, such as "
+                                             "u_axi_regs.")
+    parser.add_argument("--near-distance", type=float, help="largest distance from a spare to a placed cell of the "
+                                                            "block in um")
+    parser.add_argument("--near-flops", type=int, help="fewest spare flops within the distance of the block")
+    parser.add_argument("--near-gates", type=int, help="fewest spare gates (neither flops, clock gates nor tie "
+                                                       "cells) within the distance of the block")
     parser.add_argument("--json", help="file to write the figures to")
     args = parser.parse_args()
     if args.reach_left_limit is not None and not args.fix:
         parser.error("--reach-left-limit needs --fix")
+    near = [args.near_block, args.near_distance, args.near_flops, args.near_gates]
+    if any(value is not None for value in near) and any(value is None for value in near):
+        parser.error("--near-block, --near-distance, --near-flops and --near-gates go together")
+    if args.near_block is not None and (not args.near_block or args.near_distance <= 0 or args.near_flops < 0
+                                        or args.near_gates < 0):
+        parser.error("--near-block needs a prefix, a positive distance and counts of at least 0")
+    if args.max_share is not None and args.max_share < 0:
+        parser.error("--max-share must be at least 0")
 
     failures = []
     fail = failures.append
@@ -713,6 +803,25 @@ def main():
     print(f"check_spares: {spares_placed} spares among {placed} placed standard cells (fill and taps left out): "
           f"{share:.2f} % of cells, {area_share:.2f} % of cell area")
 
+    # Judge the share of spares
+    if args.max_share is None:
+        print("check_spares: spare share reported, not judged (no --max-share)")
+    elif not placed:
+        fail("no placed standard cells, so the spare share cannot be judged")
+    else:
+        verdict = "above" if share > args.max_share else "within"
+        print(f"check_spares: spare share {share:.3f} % of cells, {verdict} the limit of {args.max_share:g} %")
+        if share > args.max_share:
+            fail(f"spare share {share:.3f} % of placed standard cells ({spares_placed} of {placed}) above the limit "
+                 f"of {args.max_share:g} %")
+
+    # Count the spares near the block
+    near_figures = None
+    if args.near_block is None:
+        print("check_spares: spares near a block not judged (no --near-block)")
+    else:
+        near_figures = count_near_block(args, logic, rows, components, cells, scale, broken, used, fail)
+
     # Measure the reach
     def member_centres(cluster):
         return [centre(components[row["instance"]], cells[components[row["instance"]]["master"]]["size"], scale)
@@ -769,7 +878,8 @@ def main():
                "spares_recorded": len(rows), "spares_placed": spares_placed, "logic_cells": len(logic),
                "spare_share_percent": round(share, 3), "spare_area_share_percent": round(area_share, 3),
                "census": dict(sorted(present.items())), "reach_limit_um": args.reach, "reach": worst,
-               "cells_beyond_reach": beyond, "table": table}
+               "cells_beyond_reach": beyond, "share_limit_percent": args.max_share, "near_block": near_figures,
+               "table": table}
     if args.fix:
         figures.update(reach_limit_um=None, reach=None, cells_beyond_reach=None, fix=args.fix,
                        spares_used=len(usage), used=usage, census_left=dict(sorted(left.items())),

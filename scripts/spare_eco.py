@@ -920,8 +920,11 @@ def main():
                 stack.extend(signatures.inputs(current))
         return found
 
+    # Leave out rewired gates, since the registers that they feed are compared above.
+    rewired = {canonical(instance) for instance, _, _ in rewires}
     focus = sorted(set(spare_of.values()) | {canonical(name) for name in checks}
-                   | {canonical(instance) for instance, _, _ in rewires if canonical(instance) in synth.cells})
+                   | {name for name in rewired if name in synth.cells
+                      and reference.is_leaf_cell(synth.cells[name][0]) and "D" in synth.cells[name][1]})
     exhaustive = 0
     for name in focus:
         master, pins = base.cells[name]

@@ -90,24 +90,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
 
-# Targets of release 1.2
-# The chip holds 32 copies of the block, and release 1.2 cuts the logic's share of release 1.1's 46.98 mW
-# (28.1 mW beside the memories' 18.9 mW) by at least 10%.
+# Targets of release 1.4
+# The chip holds 32 copies of the block. Release 1.4 takes back the setup margin of release 1.2 (+43.9 ps) that
+# releases 1.3 and 1.3.1 lost to the clock wires, keeps at least release 1.3.1's power, and neither takes
+# frames more slowly nor delivers them later than release 1.1, for which it is a drop-in replacement.
 [[goal]]
 figure = "power_mw"
-max = 44.1
+max = 43.3
 
-# Margin kept for later ECOs in the functional mode at SS.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.010
+min = 0.040
 
-# Release 1.1 held +10.1 ps at FF in both modes.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
 
-# A drop-in replacement for release 1.1 neither takes frames more slowly nor delivers them later.
 [[goal]]
 figure = "bench_frame_interval_cycles"
 max = 1302

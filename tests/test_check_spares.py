@@ -153,6 +153,36 @@ def brute_force_reach(layout, spent=()):
     return worst
 
 
+# Cells of the register block, above c01 and c02, and of the reset synchronizer, above c00
+BLOCK = [("u_axi_regs.s_axi_rdata\\[0\\]$_DFF_P_", "SDFHx1_ASAP7_75t_R", 40000, 29700),
+         ("u_axi_regs.write_error$_DFFE_PP_", "SDFHx1_ASAP7_75t_R", 44000, 27000),
+         ("u_axi_regs.u_read_gate.u_cell", "NAND2x1_ASAP7_75t_R", 47000, 35100)]
+OTHER_BLOCK = [("u_axi_reset_sync.sync_q$_DFF_P_", "SDFHx1_ASAP7_75t_R", 10000, 24300)]
+
+
+def with_block(layout, cells=BLOCK + OTHER_BLOCK):
+    layout = copy.deepcopy(layout)
+    for name, master, x, y in cells:
+        layout["components"][name] = [master, "PLACED", x, y, "N"]
+    return layout
+
+
+def brute_force_near(layout, prefix, distance, used=()):
+    """Spare flops and gates within the distance of a block cell, spare by spare"""
+    block = [centre(layout, name) for name in layout["components"] if name.replace("\\", "").startswith(prefix)]
+    flops = gates = 0
+    for _, name, master, *_ in layout["record"]:
+        if name in used or master.startswith(("ICG", "TIE")):
+            continue
+        x, y = centre(layout, name)
+        if min(abs(x - block_x) + abs(y - block_y) for block_x, block_y in block) <= distance:
+            if master.startswith(("SDF", "DFF")):
+                flops += 1
+            else:
+                gates += 1
+    return flops, gates
+
+
 # Spares that a small fix uses: instance, role, pin -> net
 FIX = [("spare_c01_nand2", "STATUS DROPPED flag", {"A": "n3", "B": "n4", "Y": "eco_flag[0]"}),
        ("spare_c01_flop", "STATUS DROPPED register", {"CLK": "n1", "D": "eco_flag[0]", "SE": "tie", "SI": "tie",
@@ -548,6 +578,105 @@ class SmallLayout(unittest.TestCase):
         returncode, output = self.check_fix(self.fixed(), "fix_header", rows=[])
         self.assertEqual(returncode, 1, output)
         self.assertIn("lists no spare pins", output)
+
+    def near(self, flops, gates, *options, block="u_axi_regs.", distance="40"):
+        return ("--near-block", block, "--near-distance", distance, "--near-flops", str(flops), "--near-gates",
+                str(gates), *options)
+
+    def test_near_block_passes(self):
+        layout = with_block(self.layout)
+        self.assertEqual(brute_force_near(layout, "u_axi_regs.", 40), (2, 6))
+        figures_file = os.path.join(self.folder, "figures.json")
+        returncode, output = self.check(layout, "near", *self.near(2, 6, "--json", figures_file))
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: 3 placed cells of block u_axi_regs., spares within 40 um by cluster", output)
+        self.assertIn("2 spare flops (at least 2) and 6 spare gates (at least 6) within 40 um of block u_axi_regs., "
+                      "from 2 clusters", output)
+        self.assertRegex(output, r"\n  c01 +1 +3 +[\d.]+\n  c02 +1 +3 +[\d.]+\n")
+        with open(figures_file) as handle:
+            near = json.load(handle)["near_block"]
+        self.assertEqual((near["block_cells"], near["flops"], near["gates"]), (3, 2, 6))
+        self.assertEqual([entry["cluster"] for entry in near["clusters"]], ["c01", "c02"])
+        self.assertFalse(near["unused_only"])
+        print(f"  {near['flops']} flops and {near['gates']} gates from {len(near['clusters'])} clusters")
+
+    def test_near_block_counts_as_brute_force(self):
+        layout = with_block(self.layout)
+        figures_file = os.path.join(self.folder, "figures.json")
+        # Cut through clusters, so that some of their members count and others do not
+        for prefix, distance in [("u_axi_regs.", 3.5), ("u_axi_regs.", 16.3), ("u_axi_regs.", 17),
+                                 ("u_axi_regs.", 22), ("u_axi_regs.", 41.2), ("u_axi_regs.", 60.5),
+                                 ("u_axi_regs.s_axi_rdata[0]", 40), ("u_axi_reset_sync.", 15)]:
+            options = self.near(0, 0, "--json", figures_file, block=prefix, distance=f"{distance:g}")
+            returncode, output = self.check(layout, f"near_{distance:g}", *options)
+            self.assertEqual(returncode, 0, output)
+            with open(figures_file) as handle:
+                near = json.load(handle)["near_block"]
+            expected = brute_force_near(layout, prefix, distance)
+            self.assertEqual((near["flops"], near["gates"]), expected, output)
+            print(f"  {prefix} within {distance:g} um: {expected[0]} flops, {expected[1]} gates, as spare by spare")
+        self.assertEqual(near["block_cells"], 1)
+
+    def test_near_block_too_few_flops_fails(self):
+        failures = self.check_fails(with_block(self.layout), "near_flops",
+                                    "2 spare flops within 40 um of block u_axi_regs. (c01, c02), at least 3 needed",
+                                    options=self.near(3, 6))
+        self.assertEqual(len(failures), 1)
+
+    def test_near_block_too_few_gates_fails(self):
+        failures = self.check_fails(with_block(self.layout), "near_gates",
+                                    "6 spare gates within 40 um of block u_axi_regs. (c01, c02), at least 7 needed",
+                                    options=self.near(2, 7))
+        self.assertEqual(len(failures), 1)
+
+    def test_near_block_without_cells_fails(self):
+        layout = with_block(self.layout, OTHER_BLOCK)
+        failures = self.check_fails(layout, "near_none", "no placed standard cell's name starts with u_axi_regs.",
+                                    options=self.near(0, 0))
+        self.assertEqual(len(failures), 1)
+
+    def test_near_block_options_go_together(self):
+        returncode, output = self.check(with_block(self.layout), "near_alone", "--near-block", "u_axi_regs.",
+                                        "--near-distance", "40", "--near-flops", "2")
+        self.assertNotIn(returncode, (0, 1), output)
+        self.assertIn("--near-block, --near-distance, --near-flops and --near-gates go together", output)
+        returncode, output = self.check(self.layout, "near_unjudged")
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: spares near a block not judged (no --near-block)", output)
+
+    def test_near_block_after_fix(self):
+        layout = with_block(self.fixed())
+        used = {name for name, _, _ in FIX}
+        self.assertEqual(brute_force_near(layout, "u_axi_regs.", 40, used), (1, 5))
+        returncode, output = self.check_fix(layout, "near_fix", *self.near(1, 5))
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("1 unused spare flops (at least 1) and 5 unused spare gates (at least 5) within 40 um", output)
+        self.assertRegex(output, r"\n  c01 +0 +2 +[\d.]+\n  c02 +1 +3 +[\d.]+\n")
+
+        # Ask for the counts that hold before the fix
+        failures = self.check_fix_fails(
+            layout, "near_fix_short",
+            "1 unused spare flops within 40 um of block u_axi_regs. (c01, c02), at least 2 needed",
+            "5 unused spare gates within 40 um of block u_axi_regs. (c01, c02), at least 6 needed",
+            options=self.near(2, 6))
+        self.assertEqual(len(failures), 2)
+
+    def test_spare_share(self):
+        returncode, output = self.check(self.layout, "share_unjudged")
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: spare share reported, not judged (no --max-share)", output)
+        figures_file = os.path.join(self.folder, "figures.json")
+        returncode, output = self.check(self.layout, "share_within", "--max-share", "76", "--json", figures_file)
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: spare share 75.758 % of cells, within the limit of 76 %", output)
+        with open(figures_file) as handle:
+            figures = json.load(handle)
+        self.assertEqual((figures["spare_share_percent"], figures["share_limit_percent"]), (75.758, 76))
+        failures = self.check_fails(self.layout, "share_above", "spare share 75.758 % of placed standard cells "
+                                                                "(25 of 33) above the limit of 75.7 %",
+                                    options=("--max-share", "75.7"))
+        self.assertEqual(len(failures), 1)
+
 
 
 def other_drive(master, masters):
