@@ -1,9 +1,5 @@
 # Clock tree preparation
 
-# Price clock wires on M5
-# The platform prices every wire at its thin-layer resistance, which makes the tree deep and late.
-set_wire_rc -clock -layer M5
-
 # Detach the memory clock pins
 # The tree builder would give the ten memories a macro tree of their own, clocked well before the registers
 # that they talk to. They join the register tree after it is built.

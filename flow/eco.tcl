@@ -17,9 +17,14 @@ foreach corner {SS FF} {
 }
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
+set port_hold_guard $::env(ECO_PORT_HOLD_GUARD)
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $platform/setRC.tcl
+}
 
 # Time the design on sign-off's own parasitics
 # The files come from the last whole sign-off run, extracted from the same routed design.
@@ -32,9 +37,10 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # Decide whether anything needs mending
-# Setup and hold must clear their margins at both corners, and slew and capacitance their limits. The hold
-# margin is the release's 10 ps goal and 4 ps more, since sign-off counts a port's budget from the early
-# arrival at one register near the mean, which read a port path's hold 2.6 ps lower than this timing does.
+# Setup and hold must clear their margins at both corners, and slew and capacitance their limits. Port paths
+# carry a guard on top of the hold margin (constraints/func.sdc), since sign-off counts a port's budget from
+# the early arrival at one register near the mean, which read a port path's hold 2.6 ps lower than this
+# timing does.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup [worst_slack -max]

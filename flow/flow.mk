@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: platform synth floorplan place cts grt route final eco images check-floorplan power-sources ir-estimate \
-    hold-census
+    hold-census clock-arrivals
 
 # Build the seven-layer platform
 platform: $(PLATFORM_TECH_LEF)
@@ -125,13 +125,16 @@ ECO_FILL_CELLS = $(foreach flavour,L R SL,$(addsuffix $(flavour),FILLERxp5_ASAP7
 
 eco: $(FLOW_RESULTS)/7_eco.gds
 
-# The margins are the release's goals of 10 ps, and 4 ps more for hold (flow/eco.tcl says why)
-ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 14
+# The margins are the release's goals of 40 ps for setup and 10 ps for hold, and 1 ps more, by which this
+# stage's timing on sign-off's parasitics has read up to 0.5 ps away from sign-off's. Port paths get 3 ps more
+# for hold (flow/eco.tcl says why).
+ECO_SETUP_MARGIN = 41
+ECO_HOLD_MARGIN = 11
+ECO_PORT_HOLD_GUARD = 3
 
-$(FLOW_RESULTS)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef
+$(FLOW_RESULTS)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl constraints/flow.sdc constraints/func.sdc $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef
 	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=constraints/flow.sdc ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_HOLD_GUARD=$(ECO_PORT_HOLD_GUARD) \
 	    ECO_OUT=$(FLOW_RESULTS)/7_eco PLATFORM_DIR=$(PLATFORM_COPY) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	    $(LAYOUT_TCL) flow/eco.tcl > $(FLOW_WORK)/eco.log || { tail -n 20 $(FLOW_WORK)/eco.log; exit 1; }
 	grep '^eco:' $(FLOW_WORK)/eco.log
@@ -186,6 +189,7 @@ $(PICTURES)/units.png: $(FLOW_RESULTS)/7_eco.def scripts/render_units.py scripts
 # Each buffer is dated by the first stage whose census holds it, and the clock tree stage's report gives the
 # endpoints before repair.
 HOLD_STAGE ?= 7_eco
+HOLD_LIMITS ?=
 HOLD_CENSUS = $(FLOW_WORK)/hold_census
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ldpc_decoder/base
 HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
@@ -199,7 +203,7 @@ endif
 
 hold-census: $(foreach stage,$(HOLD_STAGES),$(HOLD_CENSUS)/$(stage)/buffers.tsv) scripts/hold_census.py
 	python3 scripts/hold_census.py $(HOLD_CENSUS) --stages $(HOLD_STAGES) --before 4_cts \
-	    --margin $(HOLD_SLACK_MARGIN) --tsv $(HOLD_CENSUS)/$(HOLD_STAGE).tsv
+	    --margin $(HOLD_SLACK_MARGIN) --tsv $(HOLD_CENSUS)/$(HOLD_STAGE).tsv $(HOLD_LIMITS)
 
 $(HOLD_CENSUS)/%/buffers.tsv: $(FLOW_RESULTS)/%.odb scripts/hold_census.tcl
 	mkdir -p $(@D)
@@ -212,6 +216,38 @@ $(HOLD_CENSUS)/4_cts/buffers.tsv: $(FLOW_REPORTS)/4_cts_hold_endpoints.tsv
 
 $(FLOW_REPORTS)/4_cts_hold_endpoints.tsv:
 	@echo "hold_census: $@ is missing, and only the clock tree stage writes it"; exit 1
+
+# Measure the registers' clock arrivals at each stage
+# The clock tree stage's database is timed on the placement estimate, the global route stage's on its routes
+# and the final stage on sign-off's parasitics of it, each at FF and SS in a session of its own, with the
+# flow's own layer values. The summary compares them with the final stage's, leaf by leaf and by the layer
+# that carries most of each leaf's route.
+ARRIVALS = $(FLOW_WORK)/clock_arrivals
+ARRIVAL_FINAL ?= 7_eco
+ARRIVAL_SPEF ?= build/signoff/ldpc_decoder/parasitics
+ARRIVAL_CASES = $(ARRIVAL_FINAL):spef 4_cts:estimate 5_1_grt:global_routing
+arrival_file = $(ARRIVALS)/$(subst :,_,$(1))_$(2).tsv
+
+clock-arrivals: $(foreach case,$(ARRIVAL_CASES),$(foreach corner,FF SS,$(call arrival_file,$(case),$(corner)))) \
+        scripts/clock_arrivals.py
+	python3 scripts/clock_arrivals.py \
+	    $(foreach case,$(ARRIVAL_CASES),$(foreach corner,FF SS,--arrivals $(subst :,_,$(case)) $(corner) $(call arrival_file,$(case),$(corner)))) \
+	    --layers 5_1_grt_global_routing $(ARRIVALS)/5_1_grt_global_routing_layers.tsv \
+	    --def $(ARRIVAL_FINAL)_spef $(FLOW_RESULTS)/$(ARRIVAL_FINAL).def --tsv $(ARRIVALS)/changes.tsv | tee $(ARRIVALS)/summary.txt
+
+define arrival_rule
+$(call arrival_file,$(1):$(2),$(3)): $(FLOW_RESULTS)/$(1).odb scripts/clock_arrivals.tcl $(LAYER_PARASITICS) \
+        $(if $(filter spef,$(2)),$(ARRIVAL_SPEF)/$(3).spef)
+	mkdir -p $(ARRIVALS)
+	ARRIVAL_DB=$(FLOW_RESULTS)/$(1).odb ARRIVAL_CORNER=$(3) PLATFORM_DIR=$(PLATFORM_COPY) \
+	    ARRIVAL_WIRES=$(if $(filter spef,$(2)),$(ARRIVAL_SPEF)/$(3).spef,$(2)) ARRIVAL_OUT=$$@.part \
+	    $(if $(filter FF_global_routing,$(3)_$(2)),ARRIVAL_LAYERS=$(ARRIVALS)/$(1)_$(2)_layers.tsv) \
+	    $(LAYOUT_TCL) scripts/clock_arrivals.tcl > $$@.log 2>&1 \
+	    || { tail -n 20 $$@.log; exit 1; }
+	grep '^clock_arrivals:' $$@.log
+	mv $$@.part $$@
+endef
+$(foreach case,$(ARRIVAL_CASES),$(foreach corner,FF SS,$(eval $(call arrival_rule,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(corner)))))
 
 # Check the floorplan and scan targets
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def

@@ -16,7 +16,11 @@ read_db $::env(FLOW_DB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $platform/setRC.tcl
+}
 if {[info exists ::env(FLOW_SPEF)]} {
     read_spef $::env(FLOW_SPEF)
 } else {

@@ -24,7 +24,11 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 
 # Estimate or read the parasitics
-source $platform/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $platform/setRC.tcl
+}
 set parasitics [expr {[info exists ::env(FLOW_PARASITICS)] ? $::env(FLOW_PARASITICS) : "placement"}]
 if {$parasitics in {placement global_routing}} {
     estimate_parasitics -$parasitics

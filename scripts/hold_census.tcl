@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 # Read the constraints on estimated wires
 # The port budgets count from the tree's mean arrival, which is taken when the constraints are read, so the
 # wires are estimated first, as in the clock tree stage.
-source $platform/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $platform/setRC.tcl
+}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
