@@ -49,45 +49,36 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set control [at_mean_arrival s_axi_aclk]
 
-# Early budgets
-# The ports' early delays are 0 ps. The layout's ECO stage sets port_hold_guard before reading this file, to
-# repair port paths for a few ps more hold than the rest, since sign-off counts a port's budget from the
-# arrival at one register near the mean rather than from the mean itself.
-if {![info exists port_hold_guard]} {
-    set port_hold_guard 0
-}
-set port_early [expr {-$port_hold_guard}]
-
 # Symbol input, west
 set symbol_inputs [get_ports {sym_data[*] sym_valid sym_last}]
 set_input_delay {*}$core -max 590 $symbol_inputs
-set_input_delay {*}$core -min $port_early $symbol_inputs
+set_input_delay {*}$core -min 0 $symbol_inputs
 set_output_delay {*}$core -max 590 [get_ports sym_ready]
-set_output_delay {*}$core -min $port_early [get_ports sym_ready]
+set_output_delay {*}$core -min 0 [get_ports sym_ready]
 
 # Decoded output, east
 set decoded_outputs [get_ports {dec_data[*] dec_valid dec_last dec_fail}]
 set_input_delay {*}$core -max 410 [get_ports dec_ready]
-set_input_delay {*}$core -min $port_early [get_ports dec_ready]
+set_input_delay {*}$core -min 0 [get_ports dec_ready]
 set_output_delay {*}$core -max 410 $decoded_outputs
-set_output_delay {*}$core -min $port_early $decoded_outputs
+set_output_delay {*}$core -min 0 $decoded_outputs
 
 # AXI4-Lite, south
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aclk && name != s_axi_aresetn" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set_input_delay {*}$control -max 910 $axi_inputs
-set_input_delay {*}$control -min $port_early $axi_inputs
+set_input_delay {*}$control -min 0 $axi_inputs
 set_output_delay {*}$control -max 910 $axi_outputs
-set_output_delay {*}$control -min $port_early $axi_outputs
+set_output_delay {*}$control -min 0 $axi_outputs
 
 # Resets, test and scan ports, south
 set core_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 455 $core_inputs
-set_input_delay {*}$core -min $port_early $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
 set_input_delay {*}$control -max 909 [get_ports s_axi_aresetn]
-set_input_delay {*}$control -min $port_early [get_ports s_axi_aresetn]
+set_input_delay {*}$control -min 0 [get_ports s_axi_aresetn]
 set_output_delay {*}$core -max 455 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min $port_early [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # rst_n changes at any time and reaches only the first stage of its own two-stage synchronizer, whose flops have

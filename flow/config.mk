@@ -69,9 +69,11 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Repair margins
-# Sign-off's extracted hold slack has come out up to 8 ps under the flow's global-route estimate on endpoints
-# near the margin, and timing the block flat in its top costs a few ps more, so hold repair keeps 15 ps.
-export SETUP_SLACK_MARGIN = 5
+# Setup repair aims at the release's 40 ps goal and 5 ps more, by which sign-off's extraction has read some
+# endpoints under the flow's global-route timing. Sign-off's extracted hold slack has come out up to 8 ps under
+# the global-route timing on endpoints near the margin, and timing the block flat in its top costs a few ps
+# more, so hold repair keeps 15 ps.
+export SETUP_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = 15
 
 # The clock tree stage clocks the memories early enough for their inputs' hold to clear the margin by 20 ps

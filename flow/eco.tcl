@@ -17,9 +17,26 @@ foreach corner {SS FF} {
 }
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
-set port_hold_guard $::env(ECO_PORT_HOLD_GUARD)
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# Guard the port paths
+# Sign-off counts a port's budget from the early arrival at one register near the mean, which read a port
+# path's hold 2.6 ps lower than this stage's timing does. The ports' early budgets, 0 ps in the SDC, are
+# lowered by a guard here, with the clock and reference register that the SDC gave them.
+set guard [expr {-$::env(ECO_PORT_HOLD_GUARD)}]
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in {clk s_axi_aclk}} {
+        continue
+    }
+    set budget [expr {[string match "s_axi_*" $name] ? $control : $core}]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$budget -min $guard $port
+    } else {
+        set_output_delay {*}$budget -min $guard $port
+    }
+}
 if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
     source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -37,10 +54,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # Decide whether anything needs mending
-# Setup and hold must clear their margins at both corners, and slew and capacitance their limits. Port paths
-# carry a guard on top of the hold margin (constraints/func.sdc), since sign-off counts a port's budget from
-# the early arrival at one register near the mean, which read a port path's hold 2.6 ps lower than this
-# timing does.
+# Setup and hold must clear their margins at both corners, and slew and capacitance their limits.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup [worst_slack -max]
