@@ -46,17 +46,25 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place_post.tcl
 
 # Spare cells
-# Cluster rows stand 21.6 um apart and clusters 43.2 um apart along a row, so the pattern reaches any point
-# within 21.6 um of a cluster's centre. A cluster's cells take free sites within 5 um of it, 1 um or more off
-# each macro halo and 3 um more off a memory's pin edge. Logic cells that the pattern leaves further than 27 um
-# from a whole cluster, 3 um inside the specification's 30 um, get clusters of their own. Every other cluster
-# holds a clock gate.
-export SPARE_SPACING = 21.6
+# Cluster centres cover the logic cells (scripts/spare_cover.py): the first ones beside the AXI register block,
+# as many as its spare flops and gates need, then each next one where it brings the most logic cells within
+# 29 um of a whole cluster, 1 um inside the specification's 30 um. A cluster's cells take free sites within
+# 5 um of its centre, 1 um or more off each macro halo, 3 um more off a memory's pin edge and 4 um off the
+# core's edges, under the pins. Logic cells still out of reach get clusters of their own, and clusters that the
+# others make needless are dropped. Every other cluster holds a clock gate. A regular pattern of clusters 21.6
+# um apart with a 27 um reach, and the AXI block's clusters on top, took 825 spares against some 45,600 placed
+# cells, over the 1.5% that spares may take.
 export SPARE_CLUSTER_SPREAD = 5.0
 export SPARE_MACRO_MARGIN = 1.0
 export SPARE_PIN_CLEARANCE = 3.0
-export SPARE_REACH_TARGET = 27
+export SPARE_REACH_TARGET = 29
 export SPARE_GATE_EVERY = 2
+
+# Spare flops and gates within reach of the AXI register block, where the register fixes land
+export SPARE_NEAR_BLOCK = u_axi_regs.
+export SPARE_NEAR_DISTANCE = 40
+export SPARE_NEAR_FLOPS = 12
+export SPARE_NEAR_GATES = 72
 
 # One point under the specification's SLVT limit, as later repairs may add a few
 export SLVT_MAX_SHARE = 0.24

@@ -58,7 +58,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorp
 # Place
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place_timing.rpt
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/cap_slvt.tcl flow/spares.tcl \
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/cap_slvt.tcl flow/spares.tcl scripts/spare_cover.py \
         flow/detail_place_post.tcl
 	$(ORFS) do-place
 

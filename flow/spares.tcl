@@ -1,6 +1,6 @@
 # Spare cell clusters
 # The flow sources this script inside a procedure, so the names that the procedures below share are global.
-global core margin keepouts segments taken row_height site_width
+global core margin edge keepouts segments taken row_height site_width
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,6 +48,7 @@ dict for {y cells} $taken {
 # router's wires into them.
 set margin [expr {round($::env(SPARE_MACRO_MARGIN) * $dbu)}]
 set clearance [expr {round($::env(SPARE_PIN_CLEARANCE) * $dbu)}]
+set edge [expr {$margin + $clearance}]
 set keepouts {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -81,10 +82,11 @@ foreach inst [$block getInsts] {
 }
 
 # Find whether a box lies in the core and off the keep-outs
+# The block's pins line every edge, so the core's edges keep the pin strip clear too.
 proc clear_of_keepouts {x0 y0 x1 y1} {
-    global core margin keepouts
-    if {$x0 < [$core xMin] + $margin || $x1 > [$core xMax] - $margin
-            || $y0 < [$core yMin] + $margin || $y1 > [$core yMax] - $margin} {
+    global core edge keepouts
+    if {$x0 < [$core xMin] + $edge || $x1 > [$core xMax] - $edge
+            || $y0 < [$core yMin] + $edge || $y1 > [$core yMax] - $edge} {
         return 0
     }
     foreach box $keepouts {
@@ -214,70 +216,163 @@ proc reach_from {x y all_extremes} {
     return $best
 }
 
-# Lay the designed pattern
-# Cluster rows stand a spacing apart, clusters twice the spacing apart along a row, and every other row is
-# shifted by the spacing, so that any point lies within one spacing (Manhattan) of a cluster centre. A point in
-# a keep-out moves to the nearest point clear of it.
-set spacing [expr {round($::env(SPARE_SPACING) * $dbu)}]
-set columns [expr {int(floor(([$core xMax] - [$core xMin]) / double(2 * $spacing)))}]
-set rows [expr {int(floor(([$core yMax] - [$core yMin]) / double($spacing)))}]
-set start_x [expr {([$core xMin] + [$core xMax] - $columns * 2 * $spacing) / 2}]
-set start_y [expr {([$core yMin] + [$core yMax] - $rows * $spacing) / 2}]
-set step [expr {round(0.5 * $dbu)}]
-set clusters {}
-set moved 0
-for {set j 0} {$j <= $rows} {incr j} {
-    for {set i -1} {$i <= $columns} {incr i} {
-        set x [expr {$start_x + 2 * $i * $spacing + ($j % 2) * $spacing}]
-        set y [expr {$start_y + $j * $spacing}]
-        if {$x < [$core xMin] || $x > [$core xMax]} {
-            continue
-        }
-        set found ""
-        for {set ring 0} {$ring * $step <= $spacing / 2 && $found eq ""} {incr ring} {
-            for {set k [expr {-$ring}]} {$k <= $ring && $found eq ""} {incr k} {
-                foreach sign {1 -1} {
-                    set px [expr {$x + $k * $step}]
-                    set py [expr {$y + $sign * ($ring - abs($k)) * $step}]
-                    if {$found eq "" && [clear_of_keepouts [expr {$px - $cluster_reach}] [expr {$py - $row_height}] \
-                            [expr {$px + $cluster_reach}] [expr {$py + $row_height}]]} {
-                        set found [list $px $py]
-                    }
-                }
-            }
-        }
-        if {$found eq ""} {
-            continue
-        }
-        if {$found ne [list $x $y]} {
-            incr moved
-        }
-        lappend clusters $found
+# Find the AXI register block
+# The register fixes of releases 1.1 and 1.3.1 both landed in the AXI block, so its cells need spare flops and
+# gates within reach.
+set target [expr {$::env(SPARE_REACH_TARGET) * $dbu}]
+set near_prefix $::env(SPARE_NEAR_BLOCK)
+set near_reach [expr {round($::env(SPARE_NEAR_DISTANCE) * $dbu)}]
+set block_cells {}
+foreach inst [$block getInsts] {
+    if {[string match "${near_prefix}*" [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend block_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 }
-puts "spares: [llength $clusters] cluster places on the pattern, $moved of them moved off a keep-out"
+if {![llength $block_cells]} {
+    error "spares: no placed cell is named $near_prefix*"
+}
+
+proc near_count {placed block_cells reach} {
+    set flops 0
+    set gates 0
+    foreach cell $placed {
+        lassign $cell role master x y
+        if {$role in {icg tielo tiehi}} {
+            continue
+        }
+        set cx [expr {$x + [$master getWidth] / 2}]
+        set cy [expr {$y + [$master getHeight] / 2}]
+        foreach point $block_cells {
+            if {abs($cx - [lindex $point 0]) + abs($cy - [lindex $point 1]) <= $reach} {
+                if {$role eq "flop"} {
+                    incr flops
+                } else {
+                    incr gates
+                }
+                break
+            }
+        }
+    }
+    return [list $flops $gates]
+}
+
+proc near_totals {placed_clusters block_cells reach} {
+    set totals {0 0}
+    foreach placed $placed_clusters {
+        lassign [near_count $placed $block_cells $reach] flops gates
+        set totals [list [expr {[lindex $totals 0] + $flops}] [expr {[lindex $totals 1] + $gates}]]
+    }
+    return $totals
+}
+
+# Choose the cluster centres
+# A greedy cover puts clusters where the logic cells are, in place of a regular pattern over the macros and the
+# edges: first as many clusters beside the AXI block as its spare flops and gates need, then each next centre
+# where it brings the most logic cells within reach. The reach counts to a cluster's farthest cell, which has
+# stood within 3.4 um of the cluster's mean and 1.4 um for half the clusters, so the cover radius is the reach
+# target less 2 um, and the cells that it leaves out get clusters of their own below. A centre needs 2 um of
+# clear rows on either side, which lets clusters into the channels between the memories.
+set gates_per_cluster [llength [lmap {role master} $cluster_cells {expr {$role in {flop tielo tiehi} ? [continue] : $role}}]]
+set near_clusters [expr {max($::env(SPARE_NEAR_FLOPS), ($::env(SPARE_NEAR_GATES) + $gates_per_cluster - 1) / $gates_per_cluster)}]
+set cover_in $::env(RESULTS_DIR)/spare_cover.json
+set cover_out $::env(RESULTS_DIR)/spare_centres.txt
+set handle [open $cover_in w]
+puts $handle [format {{"core": [%d, %d, %d, %d], "edge": %d, "keepouts": [%s], "cluster_half_width": %d,
+    "cluster_half_height": %d, "grid": %d, "bin": %d, "cover_radius": %d, "near_radius": %d, "near_clusters": %d,
+    "cluster_spacing": %d, "logic": [%s], "block": [%s]}} \
+    [$core xMin] [$core yMin] [$core xMax] [$core yMax] $edge [join [lmap box $keepouts {format {[%s]} [join $box ,]}] ,] \
+    [expr {2 * $dbu}] $row_height [expr {2 * $dbu}] $dbu [expr {$target - 2 * $dbu}] \
+    [expr {$near_reach - $cluster_reach}] $near_clusters [expr {2 * $cluster_reach}] \
+    [join [lmap cell $logic {format {[%d,%d]} {*}$cell}] ,] [join [lmap cell $block_cells {format {[%d,%d]} {*}$cell}] ,]]
+close $handle
+puts [exec python3 [file join [file dirname [info script]] .. scripts spare_cover.py] $cover_in $cover_out]
+set handle [open $cover_out]
+set centres [lmap line [split [string trim [read $handle]] \n] {lmap value $line {expr {int($value)}}}]
+close $handle
 
 # Place the clusters
-# Clusters are numbered in the order of the pattern, south-west to north-east, and every one numbered a
-# multiple of the gate interval holds a clock gate.
+# Every cluster numbered a multiple of the gate interval holds a clock gate.
 set placed_clusters {}
-foreach point [lsort -command {apply {{a b} {
-        expr {[lindex $a 1] != [lindex $b 1] ? [lindex $a 1] - [lindex $b 1] : [lindex $a 0] - [lindex $b 0]}}}} $clusters] {
+foreach point $centres {
     set contents $cluster_cells
     if {[llength $placed_clusters] % $gate_every == 0} {
         lappend contents {*}$gate_cell
     }
-    set placed [place_cluster_near {*}$point $contents $cluster_reach [expr {$spacing / 4}]]
+    set placed [place_cluster_near {*}$point $contents $cluster_reach $cluster_reach]
     if {$placed eq ""} {
         error [format "spares: no room for a cluster at %.1f %.1f" {*}[lmap v $point {expr {$v / double($dbu)}}]]
     }
     lappend placed_clusters $placed
 }
+set all_extremes [lmap placed $placed_clusters {extremes $placed}]
+puts "spares: [llength $placed_clusters] clusters at the cover's centres, the first $near_clusters beside the $near_prefix block"
+
+# Add clusters beside the AXI register block
+# Where the clusters placed beside the block left it short of spare flops or gates, more go there.
+set near_flops $::env(SPARE_NEAR_FLOPS)
+set near_gates $::env(SPARE_NEAR_GATES)
+set first_near [llength $placed_clusters]
+lassign [near_totals $placed_clusters $block_cells $near_reach] flops gates
+puts "spares: $flops flops and $gates gates within $::env(SPARE_NEAR_DISTANCE) um of the $near_prefix block"
+# Spread the new clusters over the reach of the block
+# Each goes to the point within reach of the block that lies farthest from every cluster, on a 2 um grid, so
+# that the new clusters also serve the reach target and make pattern clusters around them needless.
+set step_grid [expr {2 * $dbu}]
+set inside [expr {$near_reach - $cluster_reach - $step_grid}]
+set xs [lmap point $block_cells {lindex $point 0}]
+set ys [lmap point $block_cells {lindex $point 1}]
+set candidates {}
+for {set x [expr {[tcl::mathfunc::min {*}$xs] - $inside}]} {$x <= [tcl::mathfunc::max {*}$xs] + $inside} {incr x $step_grid} {
+    for {set y [expr {[tcl::mathfunc::min {*}$ys] - $inside}]} {$y <= [tcl::mathfunc::max {*}$ys] + $inside} {incr y $step_grid} {
+        if {![clear_of_keepouts [expr {$x - $cluster_reach}] [expr {$y - $row_height}] [expr {$x + $cluster_reach}] \
+                [expr {$y + $row_height}]]} {
+            continue
+        }
+        foreach point $block_cells {
+            if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= $inside} {
+                lappend candidates [list $x $y]
+                break
+            }
+        }
+    }
+}
+while {$flops < $near_flops || $gates < $near_gates} {
+    if {[llength $placed_clusters] - $first_near >= 20} {
+        error "spares: 20 clusters beside the $near_prefix block still leave $flops flops and $gates gates"
+    }
+    set placed ""
+    foreach candidate [lsort -real -decreasing -index 2 [lmap point $candidates {
+            list {*}$point [reach_from {*}$point $all_extremes]}]] {
+        set contents $cluster_cells
+        if {[llength $placed_clusters] % $gate_every == 0} {
+            lappend contents {*}$gate_cell
+        }
+        set saved $taken
+        set placed [place_cluster [lindex $candidate 0] [lindex $candidate 1] $contents $cluster_reach]
+        if {$placed ne ""} {
+            lassign [near_count $placed $block_cells $near_reach] new_flops new_gates
+            if {$new_flops > 0 || $flops >= $near_flops} {
+                break
+            }
+        }
+        set taken $saved
+        set placed ""
+    }
+    if {$placed eq ""} {
+        error "spares: no room for a cluster beside the $near_prefix block"
+    }
+    lappend placed_clusters $placed
+    lappend all_extremes [extremes $placed]
+    incr flops $new_flops
+    incr gates $new_gates
+}
+set near_added [expr {[llength $placed_clusters] - $first_near}]
+puts "spares: $near_added clusters added beside the $near_prefix block,\
+    $flops flops and $gates gates within reach"
 
 # Fill the gaps
 # A placed logic cell out of reach of every cluster gets a cluster of its own nearby, until none is left.
-set target [expr {$::env(SPARE_REACH_TARGET) * $dbu}]
-set all_extremes [lmap placed $placed_clusters {extremes $placed}]
 set open [lmap cell $logic {expr {[reach_from {*}$cell $all_extremes] > $target ? $cell : [continue]}}]
 set added 0
 while {[llength $open]} {
@@ -295,6 +390,52 @@ while {[llength $open]} {
     incr added
 }
 puts "spares: $added clusters added for logic cells that the pattern left out of reach"
+
+# Drop the clusters that the others make needless
+# A cluster of the pattern or of the gaps goes where every logic cell keeps a whole cluster within the reach
+# target and the AXI block keeps its spares, so that the spares' share of the cells stays low. The last
+# placed go first, since they were placed for the fewest cells.
+set order {}
+for {set index [expr {[llength $placed_clusters] - 1}]} {$index >= $first_near + $near_added} {incr index -1} {
+    lappend order $index
+}
+for {set index [expr {$first_near - 1}]} {$index >= 0} {incr index -1} {
+    lappend order $index
+}
+set dropped 0
+foreach index $order {
+    set placed [lindex $placed_clusters $index]
+    if {$placed eq ""} {
+        continue
+    }
+    set cx [expr {[tcl::mathop::+ {*}[lmap cell $placed {lindex $cell 2}]] / [llength $placed]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap cell $placed {lindex $cell 3}]] / [llength $placed]}]
+    set others [lreplace $placed_clusters $index $index {}]
+    set others_extremes [lmap other $others {expr {$other eq "" ? [continue] : [extremes $other]}}]
+    set kept 1
+    foreach cell $logic {
+        if {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy) > 2 * $target} {
+            continue
+        }
+        if {[reach_from {*}$cell $others_extremes] > $target} {
+            set kept 0
+            break
+        }
+    }
+    if {!$kept} {
+        continue
+    }
+    lassign [near_totals [lmap other $others {expr {$other eq "" ? [continue] : $other}}] $block_cells $near_reach] \
+        left_flops left_gates
+    if {$left_flops < $near_flops || $left_gates < $near_gates} {
+        continue
+    }
+    lset placed_clusters $index {}
+    set all_extremes $others_extremes
+    incr dropped
+}
+set placed_clusters [lmap placed $placed_clusters {expr {$placed eq "" ? [continue] : $placed}}]
+puts "spares: $dropped clusters dropped that the others make needless"
 
 # Create the spares
 # Each cluster gets its own tie-low cell, which holds every spare input. Outputs stay open, so no spare
