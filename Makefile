@@ -30,7 +30,7 @@ LIMITS = signoff/ldpc_decoder.limits.toml
 
 .PHONY: ir-final test model-test mutants coverage placement place-checks equiv equiv-synth equiv-place equiv-fault early \
     scan-shift check-faults layout-faults shift-faults signoff scan-shift-final final-checks bench-figures views \
-    views-timing views-compare views-compare-fault power-breakdown abstract-compare abstract-compare-fault \
+    views-timing views-compare views-compare-fault power-breakdown abstract-compare abstract-compare-fault views-release-compare \
     spare-census spare-census-placed spare-faults eco-tools-test hold-targets
 
 # Give sign-off the memories' timing views without the kit's placeholder power
@@ -58,8 +58,10 @@ model-test:
 	python3 tests/test_final_checks.py
 	python3 tests/test_macro_power_views.py
 	python3 tests/test_compare_abstract.py
+	python3 tests/test_compare_releases.py
 	python3 tests/test_check_tests_first.py
 	python3 tests/test_check_spares.py SmallLayout
+	python3 tests/test_hold_census.py
 
 # Run the bench and mutants through sign-off
 # Each partial run writes to a folder of its own, since a run empties its folder first. Sign-off reads the
@@ -183,11 +185,13 @@ hold-targets:
 # The check holds a stage's DEF to the spare record that the floorplan wrote: every spare in its place with its
 # master, its inputs tied low in its own cluster and its outputs open, a whole cluster within 30 um of every
 # placed logic cell, and enough spare flops and gates beside the AXI register block. The spares' share of the
-# placed cells is judged on the final database, which holds the tree's and the repairs' cells too.
+# placed cells is judged on the final database, which holds the tree's and the repairs' cells too, and so are
+# the placed cells themselves, which must stay under release 1.3.1's 52,451.
 SPARE_STAGE ?= $(FINAL_STAGE)
 SPARE_WORK = build/spares
 SPARE_RECORD = $(FLOW_RESULTS)/spare_cells.tsv
 SPARE_MAX_SHARE = 1.5
+MAX_PLACED_CELLS = 52450
 SPARE_NEAR_BLOCK = u_axi_regs.
 SPARE_NEAR_DISTANCE = 40
 SPARE_NEAR_FLOPS = 12
@@ -196,7 +200,8 @@ spare-census: $(FLOW_RESULTS)/$(SPARE_STAGE).def $(SPARE_RECORD) scripts/check_s
 	mkdir -p $(SPARE_WORK)
 	python3 scripts/check_spares.py $< --record $(SPARE_RECORD) --lef $(FLOW_CELL_LEFS) \
 	    --chains $(FLOW_RESULTS)/scan_chains$(if $(filter 3_place,$(SPARE_STAGE)),_3_place).tsv \
-	    $(if $(filter $(FINAL_STAGE),$(SPARE_STAGE)),--max-share $(SPARE_MAX_SHARE)) --near-block $(SPARE_NEAR_BLOCK) --near-distance $(SPARE_NEAR_DISTANCE) \
+	    $(if $(filter $(FINAL_STAGE),$(SPARE_STAGE)),--max-share $(SPARE_MAX_SHARE) --max-placed $(MAX_PLACED_CELLS)) \
+	    --near-block $(SPARE_NEAR_BLOCK) --near-distance $(SPARE_NEAR_DISTANCE) \
 	    --near-flops $(SPARE_NEAR_FLOPS) --near-gates $(SPARE_NEAR_GATES) --json $(SPARE_WORK)/$(SPARE_STAGE).json
 
 spare-census-placed:
@@ -353,11 +358,18 @@ power-breakdown: $(FLOW_RESULTS)/$(POWER_STAGE).odb scripts/power_breakdown.tcl 
 	python3 scripts/power_breakdown.py $(POWER_WORK)/instances.tsv --nets $(POWER_WORK)/nets.txt \
 	    --report $(POWER_RUN)/report.json --json $(POWER_WORK)/breakdown.json
 
-# Compare the abstract with release 1.1's outline and pins
-# The reference table is generated from release 1.1's abstract (run 025), so a chip that holds release 1.1 takes
-# this block in its place.
+# Compare the abstract with release 1.3.1's outline and pins
+# The reference table is generated from release 1.3.1's abstract, rebuilt from its commit, so a chip that holds
+# release 1.3.1 takes this block in its place. Releases 1.1 to 1.3.1 share these pins and this outline.
 abstract-compare:
-	python3 scripts/compare_abstract.py --reference flow/abstract_release_1_1.tsv $(VIEWS)/ldpc_decoder.lef
+	python3 scripts/compare_abstract.py --reference flow/abstract_release_1_3_1.tsv $(VIEWS)/ldpc_decoder.lef
+
+# Compare the views with release 1.3.1's
+# Pins, arcs, SDC ports and scan chains must match, and every value's change is reported for the
+# integration notes.
+views-release-compare:
+	python3 scripts/compare_releases.py --reference flow/views_release_1_3_1 --new $(VIEWS) \
+	    --table $(VIEWS)/release_compare.rst --json $(VIEWS)/release_compare.json
 
 abstract-compare-fault:
 	ABSTRACT_LEF=$(VIEWS)/ldpc_decoder.lef python3 tests/test_compare_abstract.py

@@ -602,6 +602,8 @@ def main():
                                                                "not given")
     parser.add_argument("--max-share", type=float, help="largest share of spares among the placed standard cells "
                                                         "in percent; reported only if not given")
+    parser.add_argument("--max-placed", type=int, help="most placed standard cells, spares included and fill and "
+                                                       "taps left out; reported only if not given")
     parser.add_argument("--near-block", help="instance name prefix of a block that needs spares near it, such as "
                                              "u_axi_regs.")
     parser.add_argument("--near-distance", type=float, help="largest distance from a spare to a placed cell of the "
@@ -815,6 +817,15 @@ def main():
             fail(f"spare share {share:.3f} % of placed standard cells ({spares_placed} of {placed}) above the limit "
                  f"of {args.max_share:g} %")
 
+    # Judge the count of placed cells
+    if args.max_placed is None:
+        print("check_spares: placed standard cells reported, not judged (no --max-placed)")
+    else:
+        verdict = "above" if placed > args.max_placed else "within"
+        print(f"check_spares: {placed} placed standard cells, {verdict} the limit of {args.max_placed}")
+        if placed > args.max_placed:
+            fail(f"{placed} placed standard cells above the limit of {args.max_placed}")
+
     # Count the spares near the block
     near_figures = None
     if args.near_block is None:
@@ -878,7 +889,7 @@ def main():
                "spares_recorded": len(rows), "spares_placed": spares_placed, "logic_cells": len(logic),
                "spare_share_percent": round(share, 3), "spare_area_share_percent": round(area_share, 3),
                "census": dict(sorted(present.items())), "reach_limit_um": args.reach, "reach": worst,
-               "cells_beyond_reach": beyond, "share_limit_percent": args.max_share, "near_block": near_figures,
+               "cells_beyond_reach": beyond, "share_limit_percent": args.max_share, "placed_limit": args.max_placed, "near_block": near_figures,
                "table": table}
     if args.fix:
         figures.update(reach_limit_um=None, reach=None, cells_beyond_reach=None, fix=args.fix,

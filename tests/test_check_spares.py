@@ -677,6 +677,17 @@ class SmallLayout(unittest.TestCase):
                                     options=("--max-share", "75.7"))
         self.assertEqual(len(failures), 1)
 
+    def test_placed_cells(self):
+        returncode, output = self.check(self.layout, "placed_unjudged")
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: placed standard cells reported, not judged (no --max-placed)", output)
+        returncode, output = self.check(self.layout, "placed_within", "--max-placed", "33")
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("check_spares: 33 placed standard cells, within the limit of 33", output)
+        failures = self.check_fails(self.layout, "placed_above", "33 placed standard cells above the limit of 32",
+                                    options=("--max-placed", "32"))
+        self.assertEqual(len(failures), 1)
+
 
 
 def other_drive(master, masters):
