@@ -17,6 +17,11 @@ LAYOUT_TCL = LAYER_PARASITICS_FILE=$(LAYER_PARASITICS) $(PNR_EXE) -threads $(TOO
 # in place of the platform's setRC.tcl.
 LAYER_PARASITICS = $(abspath tools/parasitics.tcl)
 
+# Repair hold at the ECO stage only where it misses
+# laypnr's hold repair also pads ends that meet the margin while the rows have room. On the routed block that
+# put 882 hold buffers on endpoints 11 ps or more over the margin to mend 33 that missed it.
+ECO_HOLD_OPTIONS = -hold_missed_only
+
 # Run the ORFS make flow on laypnr
 # The flow takes gatesyn's netlist as given, and the two -o keep make from rebuilding it with Yosys.
 # DONT_USE_CELLS goes on the command line because the platform's config.mk overwrites the design's value.
