@@ -65,12 +65,12 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance violation
 if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
     # Repair in place
     # Fillers come out first, so that new cells find room. Nets that change are rerouted incrementally, and
-    # the rest of the routing stays.
+    # the rest of the routing stays. Hold repair takes the tools' own options for ends that meet the margin.
     remove_fillers
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS)
     detailed_placement
     global_route -end_incremental
     detailed_route -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1

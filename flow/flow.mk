@@ -132,9 +132,10 @@ ECO_SETUP_MARGIN = 41
 ECO_HOLD_MARGIN = 11
 ECO_PORT_HOLD_GUARD = 3
 
-$(FLOW_RESULTS)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl constraints/flow.sdc constraints/func.sdc $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef
+$(FLOW_RESULTS)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl tools/tools.mk constraints/flow.sdc constraints/func.sdc $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef
 	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=constraints/flow.sdc ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_HOLD_GUARD=$(ECO_PORT_HOLD_GUARD) \
+	    ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
 	    ECO_OUT=$(FLOW_RESULTS)/7_eco PLATFORM_DIR=$(PLATFORM_COPY) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	    $(LAYOUT_TCL) flow/eco.tcl > $(FLOW_WORK)/eco.log || { tail -n 20 $(FLOW_WORK)/eco.log; exit 1; }
 	grep '^eco:' $(FLOW_WORK)/eco.log
