@@ -311,3 +311,204 @@ are those of the spare-cell implementation and of the documents.
      - The bench's clear timing sweep, which was seen to fail with the clear
        one edge early, one edge late, and with a read that sees its own
        edge's event.
+
+
+Release 1.4 implementation plan
+-------------------------------
+
+Release 1.4 is release 1.3.1's function, built again from the RTL, in the
+same outline with the same pins and port budgets. Every layer is new. The
+plan was reviewed from the requirements, release 1.3.1's run records, the
+flow and a first draft of this section before the first attempt. The
+review's findings (26 to 35 below) changed the plan, and this section is
+the plan as changed.
+
+Function and drop-in
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL and bench are release 1.3.1's patched sources, so the STATUS
+register is synthesized like the rest: its flops hang on leaves of the clock
+trees, its reset comes from the core domain's synchronizer and its flops
+join the scan chains at stitching. The floorplan, macro places, pin places
+(``flow/pins.tcl``) and both SDC files' budgets stay as they are. The
+abstract is compared pin for pin with release 1.3.1's, and the hand-off
+views are written again and compared with the block's own timing and with
+release 1.3.1's views, arc by arc.
+
+Clock estimate
+~~~~~~~~~~~~~~
+
+Release 1.3.1's database, rebuilt from its commit, was timed at each stage
+by ``scripts/clock_arrivals.tcl``, one corner a session. Against sign-off's
+extraction of the routed block, the registers' clock arrives later in the
+flow's own timing at both earlier stages, and by different amounts from
+branch to branch:
+
+======================================= ================ ================
+registers' clock arrival at FF, against  the tree stage   global route
+sign-off's extraction (ps)               (estimate)       (routes)
+======================================= ================ ================
+5% to 95%                                +7.5 to +15.2    +15.1 to +29.5
+least to most                            +6.3 to +20.2    +4.3 to +33.0
+======================================= ================ ================
+
+The trunk nets' parasitics show why. Global route prices
+``clknet_1_0__f_clk`` at 71.4 fF and 9.05 kOhm, where the extraction finds
+60.3 fF and 7.03 kOhm, and the placement estimate prices clock wires on M5.
+Neither uses the extraction rules that sign-off extracts with. The router
+can make its estimates foretell extraction from those rules. With them read,
+the same three databases give arrivals within -2.2 to +1.0 ps (5% to 95%)
+of sign-off's at the tree stage and -2.6 to +1.2 ps at global route.
+
+So every stage reads the extraction rules (``tools/parasitics.tcl``), and
+the tree stage no longer prices its clock wires on M5. Global route then
+repairs only what the routed block will miss, which is the cause of the
+register-to-register hold buffers that global route added (1,547 in run
+031). The LLR packer's row-to-column buffers belong to that class.
+
+Hold repair order
+~~~~~~~~~~~~~~~~~
+
+The order stays: the clock tree stage repairs setup and hold, global route
+repairs again on its routes, and the ECO stage repairs what sign-off's
+parasitics of the routed design leave. Release 1.3's ECO stage added 1,320
+hold buffers because its 14 ps hold margin covered every endpoint, where
+only port paths need more than the 10 ps goal. The ECO stage now repairs
+hold to 11 ps, and port paths 3 ps more, by a guard on their early budgets
+that only the ECO stage sets. The margins of the tree stage and global route
+(15 ps) and the memories' routing allowance (20 ps) were sized for the old
+estimate. They are set again from the change of hold slack from global route
+to sign-off that the first attempt measures.
+
+Setup
+~~~~~
+
+The worst setup path of releases 1.2 to 1.3.1 is an input port path into
+the symbol data register, whose slack follows its leaf's arrival against
+the mean arrival that the budgets count from. The setup margins aim at the
+40 ps goal: 45 ps for the tree stage and global route, whose timing has read
+up to 5 ps over sign-off's on some endpoints, and 41 ps for the ECO stage.
+The memories' clock moves stop at the same setup floor.
+
+Spares near the AXI block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI register block is a strip of 34 by 7 um along the south edge, and
+release 1.3's pattern puts 5 flops and 65 gates within 40 um of it. A
+cluster holds one flop, 13 gates and two ties, and every other one a clock
+gate, so the block needs twelve clusters within reach. With the pattern
+kept, they cost some 116 cells against a budget of about 100 at 1.5% of the
+placed cells, and the budget shrinks with every hold buffer saved. So the
+clusters go where the logic cells are: twelve beside the block first, then
+each next one where it brings the most logic cells within the 29 um reach
+target, the cells left out get clusters of their own, and clusters that the
+others make needless are dropped. The share is judged on the final
+database. A spare flop beside the AXI block needs an ``s_axi_aclk`` net
+below M6 to be clocked by a metal-only fix, as release 1.3.1's was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The first draft blamed the clock's move on the trunks' layers. The
+       routed trunks already lie 79% on M6 and M7, and
+       ``clknet_1_0__f_clk`` is routed 446 um against a 471 um spanning
+       tree, so neither layers nor detours explain +8.2 ps of delay.
+     - high
+     - A table of each trunk's capacitance and resistance from the
+       estimate, global route and sign-off's extraction. It showed that both
+       of the flow's estimates miss the extraction rules, which the flow now
+       reads at every stage.
+     - Run 037 (the table and the arrivals with and without the rules),
+       ``make clock-arrivals`` in runs 038 and 039.
+   * - 27
+     - Pricing leaf nets on M2 and M3 cannot be set apart from the trunks'
+       pricing, finds no support in the leaves' own change (under 2 ps), and
+       would build more leaf buffers and clock power.
+     - high
+     - Dropped. No layout script sets a clock wire value, and the extraction
+       rules price every clock wire.
+     - Clock buffers and clock power against release 1.3.1 (runs 038 and
+       039).
+   * - 28
+     - Routing trunks on M6 and M7 would put every ``s_axi_aclk`` net above
+       M5, out of reach of the metal-only router (M2 to M5), so the spare
+       flops beside the AXI block could not be clocked by a metal-only fix.
+     - high
+     - Dropped with finding 26: trunks keep the router's own layers. The run
+       record lists the ``s_axi_aclk`` nets wired on M2 to M5 beside the
+       AXI block.
+     - Run 039's list of the AXI clock nets and their layers.
+   * - 29
+     - The plan did not aim at the +40 ps setup goal. The worst path of
+       releases 1.2 to 1.3.1 is an input into the symbol data register, and
+       the margins were 5 ps and 10 ps.
+     - high
+     - The tree stage and global route repair setup to 45 ps and the ECO
+       stage to 41 ps, against the 40 ps goal. With 5 ps the second
+       attempt's routed block read +18.4 ps and needed the ECO stage's setup
+       repair.
+     - Sign-off setup at SS in runs 038 to 040.
+   * - 30
+     - The ECO stage's 14 ps hold margin bought release 1.3's 1,320 ECO
+       hold buffers on endpoints that already met the 10 ps goal. Only port
+       paths need more.
+     - high
+     - 11 ps for every endpoint, and a 3 ps guard on the ports' early
+       budgets that only the ECO stage sets.
+     - Hold census of the final database (ECO class) and sign-off hold in
+       runs 038 to 040.
+   * - 31
+     - The 15 ps repair margin and the memories' 20 ps routing allowance
+       were sized for the old estimate, and hold repair on global-route
+       parasitics may chase a clock that routing does not give.
+     - medium
+     - Measured before changing: from global route to sign-off's
+       extraction, endpoint hold slack at FF changed by -8.0 ps at the 1st
+       percentile and -4.1 ps at the 5th, and the routed block's worst hold
+       was 11.6 ps. Both margins stay.
+     - Run 038 (``scripts/endpoint_slacks.tcl`` at global route and on
+       sign-off's parasitics).
+   * - 32
+     - Seven more clusters beside the AXI block cost about 116 cells, over
+       1.5% of some 50,700 placed cells, and 1.5% of the placed design's
+       48,900 is smaller still.
+     - high
+     - The regular pattern gave way to a greedy cover: twelve clusters
+       beside the block first, then each next cluster where it brings the
+       most logic cells within reach, with 29 um for the reach target, and
+       clusters that the others make needless are dropped. The share is
+       judged on the final database and reported at placement.
+     - ``make spare-census`` in runs 039 and 040.
+   * - 33
+     - Clusters at the south edge stand under 136 AXI pins on M5, where pin
+       access and port hold buffers need the rows.
+     - low
+     - Clusters keep the pin clearance (3 um) from every core edge.
+     - Clean detailed route and the port class of the hold census, run 039.
+   * - 34
+     - A new tree moves the insertion delay that the chip sees, and with it
+       every pin's arc and numeric SDC delay. The plan compared the views
+       only with the block's own timing.
+     - high
+     - ``scripts/compare_releases.py`` compares the release 1.4 views with
+       release 1.3.1's, arc by arc, and the integration notes give the
+       changes.
+     - Run 040's view comparison.
+   * - 35
+     - The AXI tree's mean came out 19.0 ps after the core tree's at SS in
+       release 1.3, against the 12 ps that the tree stage aims at on its
+       estimate.
+     - medium
+     - None in the tree. The gap is measured at each stage: in run 038 the
+       AXI mean came 14.3 ps after the core's at the tree stage and 22.6 ps
+       after it on sign-off's extraction at SS (5.0 ps at FF), as in
+       release 1.3. Paths between the clocks carry the 30 ps pin skew on top.
+     - ``make clock-arrivals`` and sign-off's slack between the clocks, runs
+       038 to 040.
