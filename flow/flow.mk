@@ -126,19 +126,23 @@ ECO_FILL_CELLS = $(foreach flavour,L R SL,$(addsuffix $(flavour),FILLERxp5_ASAP7
 eco: $(FLOW_RESULTS)/7_eco.gds
 
 # The margins are the release's goals of 40 ps for setup and 10 ps for hold, and 1 ps more, by which this
-# stage's timing on sign-off's parasitics has read up to 0.5 ps away from sign-off's. Port paths get 3 ps more
-# for hold (flow/eco.tcl says why).
+# stage's timing on sign-off's parasitics has read up to 0.5 ps away from sign-off's. The stage runs in two
+# steps (flow/eco.tcl says why): setup and limits on both corners, then hold at FF alone.
 ECO_SETUP_MARGIN = 41
 ECO_HOLD_MARGIN = 11
-ECO_PORT_HOLD_GUARD = 3
+ECO_SETTINGS = ECO_SDC=constraints/flow.sdc ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" PLATFORM_DIR=$(PLATFORM_COPY) \
+    FILL_CELLS="$(ECO_FILL_CELLS)"
 
-$(FLOW_RESULTS)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl tools/tools.mk constraints/flow.sdc constraints/func.sdc $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef
-	ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=constraints/flow.sdc ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_HOLD_GUARD=$(ECO_PORT_HOLD_GUARD) \
-	    ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
-	    ECO_OUT=$(FLOW_RESULTS)/7_eco PLATFORM_DIR=$(PLATFORM_COPY) FILL_CELLS="$(ECO_FILL_CELLS)" \
-	    $(LAYOUT_TCL) flow/eco.tcl > $(FLOW_WORK)/eco.log || { tail -n 20 $(FLOW_WORK)/eco.log; exit 1; }
-	grep '^eco:' $(FLOW_WORK)/eco.log
+$(FLOW_RESULTS)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl tools/tools.mk constraints/flow.sdc constraints/func.sdc \
+        $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef
+	ECO_STEP=setup ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(FLOW_RESULTS)/7_eco_setup $(ECO_SETTINGS) \
+	    $(LAYOUT_TCL) flow/eco.tcl > $(FLOW_WORK)/eco_setup.log || { tail -n 20 $(FLOW_WORK)/eco_setup.log; exit 1; }
+	grep '^eco:' $(FLOW_WORK)/eco_setup.log
+	ECO_STEP=hold ECO_DB=$(FLOW_RESULTS)/7_eco_setup.odb ECO_SETUP_CHANGED=$$(cat $(FLOW_RESULTS)/7_eco_setup.changed) \
+	    ECO_OUT=$(FLOW_RESULTS)/7_eco $(ECO_SETTINGS) \
+	    $(LAYOUT_TCL) flow/eco.tcl > $(FLOW_WORK)/eco_hold.log || { tail -n 20 $(FLOW_WORK)/eco_hold.log; exit 1; }
+	grep '^eco:' $(FLOW_WORK)/eco_hold.log
 
 $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/7_eco.odb
 	cd $(FLOW_RESULTS) && GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=ldpc_decoder \
