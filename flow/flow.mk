@@ -171,12 +171,12 @@ $(FLOW_RESULTS)/5_1_grt_timing.rpt: $(FLOW_RESULTS)/5_1_grt.odb flow/report_timi
 	FLOW_DB=$< FLOW_PARASITICS=global_routing PLATFORM_DIR=$(PLATFORM_COPY) \
 	    $(LAYOUT_TCL) flow/report_timing.tcl > $@
 
-# Draw the placed and the routed layout, and the final one by unit
+# Draw the placed and the routed layout, and the final one by unit and its spares
 # The routed.png and units.png in doc/images are committed copies of this target's output.
 PICTURES = $(FLOW_WORK)/pictures
 PICTURE_LEFS = $(PLATFORM_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 
-images: $(PICTURES)/placed.png $(PICTURES)/routed.png $(PICTURES)/units.png
+images: $(PICTURES)/placed.png $(PICTURES)/routed.png $(PICTURES)/units.png $(PICTURES)/spares.png
 
 $(PICTURES)/placed.png: $(FLOW_RESULTS)/3_place.def scripts/render_layout.py
 	mkdir -p $(PICTURES)
@@ -189,6 +189,14 @@ $(PICTURES)/routed.png: $(FLOW_RESULTS)/6_final.def scripts/render_layout.py
 $(PICTURES)/units.png: $(FLOW_RESULTS)/7_eco.def scripts/render_units.py scripts/render_layout.py
 	mkdir -p $(PICTURES)
 	$(PYTHON_EXE) scripts/render_units.py $< $@ --width 900 --lef $(PICTURE_LEFS)
+
+# Draw the spare cells of the final layout, with the AXI register block and the spares beside it
+# The spares.png in doc/images is a committed copy of this target's output.
+$(PICTURES)/spares.png: $(FLOW_RESULTS)/7_eco.def scripts/render_spares.py scripts/render_units.py \
+        scripts/render_layout.py
+	mkdir -p $(PICTURES)
+	$(PYTHON_EXE) scripts/render_spares.py $< $@ --width 900 --block $(SPARE_NEAR_BLOCK) \
+	    --block-reach $(SPARE_NEAR_DISTANCE) --lef $(PICTURE_LEFS)
 
 # Count the hold buffers of a stage by endpoint class
 # Each buffer is dated by the first stage whose census holds it, and the clock tree stage's report gives the
