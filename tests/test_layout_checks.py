@@ -26,6 +26,20 @@ def setting(name):
     return value
 
 
+def layout_command(environment):
+    """The layout command's words, with its leading NAME=value words moved into the environment
+
+    Make runs the command through a shell, which takes such words as settings; the test runs it directly.
+    """
+    words = shlex.split(setting("LAYOUT_TCL"))
+    while words and re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*=.*", words[0]):
+        name, value = words.pop(0).split("=", 1)
+        environment[name] = value
+    if not words:
+        raise RuntimeError("LAYOUT_TCL names no command")
+    return words
+
+
 def expected_fault(path):
     with open(path) as handle:
         match = re.search(r"^# expect: (.+)$", handle.read(), re.M)
@@ -37,7 +51,7 @@ def run_checks(database, sdc, folder):
     log = os.path.join(folder, "check.log")
     environment = dict(os.environ, FLOW_DB=database, FLOW_SDC=sdc)
     with open(log, "w") as handle:
-        subprocess.run(shlex.split(setting("LAYOUT_TCL")) + [os.path.join(ROOT, "scripts", "check_placed.tcl")],
+        subprocess.run(layout_command(environment) + [os.path.join(ROOT, "scripts", "check_placed.tcl")],
                        stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=ROOT, timeout=600)
     result = subprocess.run(shlex.split(setting("LAYOUT_LOG_CHECK")) + [log], capture_output=True, text=True,
                             cwd=ROOT, timeout=60)
@@ -77,7 +91,7 @@ class LayoutChecks(unittest.TestCase):
             with self.subTest(case=os.path.basename(path)):
                 faulty = os.path.join(self.folder, os.path.basename(path).replace(".tcl", ".odb"))
                 environment = dict(os.environ, FLOW_DB=self.database, FAULT_DB=faulty)
-                made = subprocess.run(shlex.split(setting("LAYOUT_TCL")) + [path], capture_output=True, text=True,
+                made = subprocess.run(layout_command(environment) + [path], capture_output=True, text=True,
                                       env=environment, cwd=ROOT, timeout=600)
                 self.assertTrue(made.returncode == 0 and os.path.isfile(faulty), made.stdout + made.stderr)
                 self.judge(os.path.basename(path), *run_checks(faulty, MODE_SDC, self.folder))
