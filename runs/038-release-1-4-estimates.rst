@@ -54,17 +54,17 @@ block's worst hold was 11.6 ps, so the 15 ps repair margin and the memories' all
 Results
 -------
 
-=================================== ================== ==================
+=================================== =================== ==================
 figure                              release 1.3.1 (034) run 038
-=================================== ================== ==================
-setup at SS, functional mode        +30.4 ps           +67.1 ps
-hold at FF, both modes              +16.7 ps           +11.6 ps
-power at TT on the workload         43.326 mW          42.641 mW
-clock power                         n/a                4.168 mW
-cell area                           n/a                8,664.6 um2
-static drop, worst rail             2.01%              1.92%
-wire length                         468,133 um         464,063 um
-=================================== ================== ==================
+=================================== =================== ==================
+setup at SS, functional mode        +30.4 ps            +67.1 ps
+hold at FF, both modes              +16.7 ps            +11.6 ps
+power at TT on the workload         43.326 mW           42.641 mW
+clock power                         n/a                 4.168 mW
+cell area                           n/a                 8,664.6 um2
+static drop, worst rail             2.01%               1.92%
+wire length                         468,133 um          464,063 um
+=================================== =================== ==================
 
 Not checked in this run: the project's own checks and the spare targets. The placement was the baseline's,
 without the clusters beside the AXI block.

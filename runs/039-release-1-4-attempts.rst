@@ -3,25 +3,22 @@
 
 Run 038 kept the baseline's placement. This run is release 1.4's flow from the placement on, in four steps,
 each judged at global route and on sign-off's parasitics of the routed block before the next, and the last
-signed off in full. Every step reads the extraction rules at every stage, placement included.
+signed off in full. Setup on the routed block is the ECO stage's own reading on sign-off's parasitics before
+any repair. Step 1 laid the regular pattern of release 1.3 (clusters 21.6 um apart, 27 um reach) with the
+twelve clusters beside the AXI block on top, step 2 spread the pattern to 23.76 um with a 29 um reach and
+dropped needless clusters, step 3 added the setup margin, and step 4 the greedy cover. Every step reads the extraction rules at every stage, placement included.
 
 Steps
 -----
 
-================================================ ============ ============ ============ ============
-step                                             spares       hold buffers register to setup at SS
-                                                              (global      register     (routed,
-                                                              route)                    own timing)
-================================================ ============ ============ ============ ============
-1: regular pattern (21.6 um, 27 um reach) and    825          1,258        883          not routed
-twelve clusters beside the AXI block on top
-2: pattern at 23.76 um, 29 um reach, needless    709          807          289          +18.4 ps
-clusters dropped
-3: setup repair to 45 ps at the tree stage and   709          n/a          n/a          +80.3 ps
-global route
-4: greedy cover of the logic cells, twelve       645          875          424          +71.4 ps
-clusters beside the AXI block first
-================================================ ============ ============ ============ ============
+========================== ======= =========================== ===================== ====================
+step                       spares  hold buffers, global route  register to register  setup at SS, routed
+========================== ======= =========================== ===================== ====================
+1: pattern, 27 um reach    825     1,258                       883                   not routed
+2: pattern, 29 um reach    709     807                         289                   +18.4 ps
+3: setup repair to 45 ps   709     n/a                         n/a                   +80.3 ps
+4: greedy cover            645     875                         424                   +71.4 ps
+========================== ======= =========================== ===================== ====================
 
 Step 1's 50 clusters broke the 1.5% limit. Step 2 met the spares' reach but left the routed block at +18.4 ps
 of setup with the 5 ps repair margin, and the ECO stage's setup repair to 41 ps was followed by 426 hold

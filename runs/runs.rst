@@ -44,6 +44,11 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 033_  make signoff of release 1.3's commit         +30.7     0         +16.7      0         0         17,191 (49%)      commit 3bbace7
 034_  metal-only ECO of release 1.3.1, PASS        +30.4     0         +16.7      0         0         17,191 (49%)      commit f7df55a
 036_  make signoff of release 1.3.1's commit       +30.4     0         +16.7      0         0         17,191 (49%)      commit 1aa5fe8
+037_  global route, release 1.3's flow, 1.4 RTL    +21.5     0         +27.9      0         n/a       17,425 (49%)      commit ca9cb62
+038_  whole sign-off, estimates with the rules      +67.1     0         +11.6      0         0         17,124 (48%)      commit 2dcb8b7
+039_  whole sign-off, greedy spares, PASS           +40.6     0         +12.2      0         0         17,202 (48%)      commit 4f11e44
+040_  make signoff: release 1.4, PASS               +79.7     0         +11.7      0         0         17,202 (48%)      commit f7db524
+041_  make signoff of release 1.4's commit          +79.7     0         +11.7      0         0         17,202 (48%)      commit a8a68ba
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -78,6 +83,11 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _033: 033-release-1-3-clean-checkout.rst
 .. _034: 034-release-1-3-1-metal-eco.rst
 .. _036: 036-release-1-3-1-clean-checkout.rst
+.. _037: 037-release-1-4-clock-measure.rst
+.. _038: 038-release-1-4-estimates.rst
+.. _039: 039-release-1-4-attempts.rst
+.. _040: 040-release-1-4-signoff.rst
+.. _041: 041-release-1-4-clean-checkout.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -122,3 +132,11 @@ Run 034 is release 1.3.1: release 1.3's database, rebuilt to the same DEF, with 
 its spare cells by the metal-only ECO stage. Its figures are those of its whole sign-off. Run 036 rebuilt
 release 1.3.1's commit from a clean checkout with the same database. Number 035 was a clean-checkout run of
 an earlier commit, stopped when the bench gained a check.
+
+Run 037 measured release 1.3.1's database, rebuilt from its commit, stage by stage, and laid the release 1.4
+RTL out with release 1.3's flow to global route as a baseline; its row is that global route's own timing.
+Runs 038 to 041 are release 1.4: run 038 kept run 037's placement and read the extraction rules from the
+clock tree stage on, run 039 placed the block again with the rules, the spares beside the AXI block and the
+45 ps setup margin, and run 040 is release 1.4, whose database before the ECO stage is run 039's. Their
+figures are those of sign-off. Run 041 rebuilt release 1.4's commit from a clean checkout.
+
