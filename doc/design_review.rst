@@ -321,7 +321,8 @@ same outline with the same pins and port budgets. Every layer is new. The
 plan was reviewed from the requirements, release 1.3.1's run records, the
 flow and a first draft of this section before the first attempt. The
 review's findings (26 to 35 below) changed the plan, and this section is
-the plan as changed.
+the plan as changed. Finding 36 came from release 1.4's own view
+comparison.
 
 Function and drop-in
 ~~~~~~~~~~~~~~~~~~~~
@@ -512,3 +513,17 @@ below M6 to be clocked by a metal-only fix, as release 1.3.1's was.
        release 1.3. Paths between the clocks carry the 30 ps pin skew on top.
      - ``make clock-arrivals`` and sign-off's slack between the clocks, runs
        038 to 040.
+   * - 36
+     - Found after release 1.4's sign-off by ``make views-release-compare``:
+       the tree stage fed three memories' clock buffers from the ``clk``
+       port net, since it still holds their inputs to the margin plus the
+       20 ps routing allowance that the old estimate needed. The port net
+       runs to the north edge, and the views' ``clk`` pin capacitance rose
+       from 2.6 fF to 44.5 fF at SS.
+     - medium
+     - None in release 1.4, which meets its timing and drop targets with
+       it. The integration notes give the pin's load and the new insertion
+       delays. The allowance is to be set again from release 1.4's memory
+       hold at sign-off, with the memories kept below the tree's root
+       buffer.
+     - Run 040's view comparison. Open.

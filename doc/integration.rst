@@ -6,12 +6,13 @@ M1 to M7. The chip carries 32 copies, four for each port of the octal PHY,
 and each copy takes one frame every 1,408 cycles of its 1.1 GHz core clock.
 This page lists what you need to place, connect, power, time and test the
 block at the chip level. Ports, registers and frame formats are in the
-interface description. Release 1.3 hands off the database of run 032,
-release 1.2's function laid out again with spare cells for metal-only
-ECOs on the production masks. It replaces release 1.2 in the chip as it stands:
-the outline, pins, supply bumps, grid and port budgets are the same. Every
-figure on this page is release 1.3's, and the release notes give those of
-the earlier releases.
+interface description. Release 1.4 hands off the database of run 040,
+release 1.3.1's function built again from the RTL in every layer. It
+replaces release 1.3.1 in the chip: the outline, pins, supply bumps, grid
+and port budgets are the same, but the clock pin's load, every insertion
+delay and timing arc of the views and the scan chains' contents changed.
+Every figure on this page is release 1.4's, and the release notes give those
+of the earlier releases.
 
 Outline and placement
 ---------------------
@@ -91,13 +92,23 @@ registers to meet their hold requirement.
 =============== ======== ================ ================ ================
 clock           corner   earliest         latest           mean
 =============== ======== ================ ================ ================
-``clk``         SS       179.8 ps         349.1 ps         321.9 ps
-``clk``         TT       129.1 ps         254.7 ps         229.9 ps
-``clk``         FF       100.7 ps         201.0 ps         178.9 ps
-``s_axi_aclk``  SS       334.0 ps         348.7 ps         340.9 ps
-``s_axi_aclk``  TT       237.9 ps         249.7 ps         241.2 ps
-``s_axi_aclk``  FF       181.5 ps         192.3 ps         184.0 ps
+``clk``         SS       119.3 ps         242.6 ps         274.4 ps
+``clk``         TT       93.9 ps          195.5 ps         202.7 ps
+``clk``         FF       77.6 ps          172.8 ps         169.6 ps
+``s_axi_aclk``  SS       267.3 ps         276.6 ps         271.4 ps
+``s_axi_aclk``  TT       198.1 ps         204.7 ps         198.8 ps
+``s_axi_aclk``  FF       158.6 ps         164.4 ps         158.2 ps
 =============== ======== ================ ================ ================
+
+The ``clk`` pin loads 44.5 fF at SS (46.3 fF at FF), against 2.6 fF in
+release 1.3.1, because the clock tree stage feeds three memories' clock
+buffers, at the north edge and beside the check state memories, from the
+port net itself (design review, finding 36). The mean arrivals count from
+the SDC's driving cell, a ``BUFx4``, whose delay into that load lies in
+them and not in the Liberty's clock tree paths, so the latest path at SS
+reads less than the mean. Size the chip's clock driver at each copy's pin
+for that load, and balance its tree to the new insertion delays, which at
+SS are 60 to 107 ps shorter than release 1.3.1's.
 
 Both clocks run at 100 MHz, in phase, in scan shift.
 
@@ -132,13 +143,13 @@ other ports     50% of their period    resets bounded only by their synchronizer
 Power
 -----
 
-The block draws 43.3 mW at TT on the workload (43.314 mW in run 032,
-against 43.709 mW in release 1.2 and 46.98 mW in releases 1.0 and 1.1), of
-which the ten memories take
-18.9 mW, the specification's figure for them, since the kit's memory views
-carry only a placeholder. Every supply current returns through VSS, so both
-rails carry the same 62 mA at 0.7 V. The workload keeps the decoder busy,
-with a frame every 1,302 cycles, so a chip whose ports carry less traffic
+The block draws 43.0 mW at TT on the workload (42.981 mW in run 040,
+against 43.326 mW in release 1.3.1, 43.709 mW in release 1.2 and 46.98 mW in
+releases 1.0 and 1.1), of which the ten memories take 18.9 mW, the
+specification's figure for them, since the kit's memory views carry only a
+placeholder. Every supply current returns through VSS, so both rails carry
+the same 61 mA at 0.7 V. The workload keeps the decoder busy, with a frame
+every 1,302 cycles, so a chip whose ports carry less traffic
 draws less, since the gated stages then stop.
 
 The grid has rails on M1 and M2 and straps on M5, M6 and M7. It takes these
@@ -155,7 +166,7 @@ M7    vertical   16.60%
 ===== ========== ============
 
 With the 12 bumps of each net as ideal sources, the block's own static drop
-is 1.73% on VDD and 2.01% on VSS, against the limit of 3% for each rail.
+is 1.73% on VDD and 1.95% on VSS, against the limit of 3% for each rail.
 That limit is the block's share of the chip's budget, so the chip's own drop
 from its supply to the bumps adds to these figures.
 
@@ -178,21 +189,17 @@ flops inverts its data.
 ========================= ====== ========= ===========================================
 chains                    length output    clock domains in chain order
 ========================= ====== ========= ===========================================
-3, 6, 9, 12 and 13        786    true      ``clk`` (786)
-eight others of 0 to 12   785    inverted  ``clk`` (785)
-11                        787    inverted  ``clk`` (787)
-14                        785    inverted  ``clk`` (772), lockup latch, ``s_axi_aclk`` (13)
-15                        789    inverted  ``clk`` (743), lockup latch, ``s_axi_aclk`` (46)
+0, 3, 6, 9 and 12         785    inverted  ``clk`` (785)
+nine others of 1 to 13    786    true      ``clk`` (786)
+14                        786    true      ``clk`` (771), lockup latch, ``s_axi_aclk`` (15)
+15                        786    true      ``clk`` (742), lockup latch, ``s_axi_aclk`` (44)
 ========================= ====== ========= ===========================================
 
-Release 1.3.1 puts its six new registers on the chains by rewiring in
-metal: two on chain 11, one on chain 13 and three in the ``s_axi_aclk``
-part of chain 15. Chains 11, 13 and 15 are therefore longer than in release
-1.3, and chains 13 and 15 change their output polarity. A chip's test
-program for release 1.3 must take release 1.3.1's scan description.
-Release 1.3's chains keep release 1.2's lengths, polarity and clock domain
-split, but hold other flops than release 1.2's. The 34 spare flops that
-release 1.3.1 leaves unused are on no chain.
+Release 1.4's chains keep the number of chains and the clock domain split
+of the earlier releases, but hold other flops, and 14 of them change their
+length by one to three flops and with it their output polarity against
+release 1.3.1's. A chip's test program for release 1.3.1 must take release
+1.4's scan description. The 39 spare flops are on no chain.
 
 ``ldpc_decoder_scan.txt`` and ``.json`` in the hand-off views give every
 chain, and the JSON file every element in shift order.
@@ -200,14 +207,14 @@ chain, and the JSON file every element in shift order.
 Spare cells
 -----------
 
-Release 1.3 carries 40 clusters of spare cells, 660 cells in all (1.26% of
-the 52,451 placed cells and 0.90% of their area), for metal-only ECOs on
+Release 1.4 carries 39 clusters of spare cells, 645 cells in all (1.25% of
+the 51,517 placed cells and 0.90% of their area), for metal-only ECOs on
 the production masks. Each cluster holds the kinds of cell that the block's
-logic uses most, at its main threshold voltage (RVT, 85% of the
-synthesized cells) and a small drive:
+logic uses most, at its main threshold voltage (RVT) and a small drive, as
+in release 1.3:
 
 ============== ===== ====================================================================
-cell           count reason, from the synthesized netlist's 44,634 cells
+cell           count reason, from release 1.3's synthesized netlist of 44,634 cells
 ============== ===== ====================================================================
 ``INVx1``      2     the most common gate (7,081 inverters)
 ``AO32x1``     1     the most common complex gate (6,469)
@@ -227,66 +234,63 @@ cell           count reason, from the synthesized netlist's 44,634 cells
 ``ICGx1``      1     the block's clock gate (75 in the netlist), in every other cluster
 ============== ===== ====================================================================
 
-Full adders (1,432 in the netlist) are left out, since a cluster's XOR2,
-XNOR2 and AO gates build one. The clusters stand on a staggered pattern:
-rows of clusters 21.6 um apart, clusters 43.2 um apart along a row, and
-every other row shifted by 21.6 um, so that the pattern reaches any point
-within 21.6 um of a cluster's centre. A cluster's cells take free sites
-within 5 um of its place after detailed placement, so no logic cell moved
-for them. No cluster stands in a memory's halo or within 3 um of a memory's
-pin edge, where the router brings the wires to the memory pins. The
-floorplan keeps no channel clear of logic: the channels between the memories
-hold the logic at their pins, so they hold clusters too. Where the pattern
-left a logic cell more than 27 um from a whole cluster, the flow added a
-cluster beside it (8 clusters, mainly along the south edge and in the
-channels between the check state memories).
+Full adders are left out, since a cluster's XOR2, XNOR2 and AO gates build
+one. The clusters stand where the logic cells are. Twelve stand within reach
+of the AXI register block, the strip of its registers along the south edge
+between x = 186 and 221 um, where releases 1.1 and 1.3.1 both made their
+register fixes: 12 spare flops and 156 spare gates lie within 40 um of a
+cell of the block. Each further cluster stands where it brings the most
+logic cells within 29 um of a whole cluster, clusters that others make
+needless were dropped, and a cluster's cells take free sites within 5 um of
+its centre after detailed placement, so no logic cell moved for them. No
+cluster stands in a memory's halo, within 3 um of a memory's pin edge or
+within 4 um of the core's edges, under the pins. The floorplan keeps no
+channel clear of logic, so the channels between the memories hold clusters
+too.
 
-Every placed logic cell has a whole cluster within 26.7 um (Manhattan, from
+Every placed logic cell has a whole cluster within 29.05 um (run 041; Manhattan, from
 the cell's centre to the farthest cell of the cluster), against the
 specification's 30 um. ``make spare-census`` gives the census by master and
-by cluster and the reach, from the final DEF and the spare record that the
-flow wrote, and fails on a missing, moved or resized spare, an input off its
-cluster's tie net or an output that drives anything.
+by cluster, the reach and the spares beside the AXI block, from the final
+DEF and the spare record that the flow wrote, and fails on a missing, moved
+or resized spare, an input off its cluster's tie net or an output that
+drives anything. The picture ``doc/images/spares.png`` shows the clusters,
+the AXI block and the spares beside it.
 
 ========= ======== ======== ======= ========= ======== ======== =======
 cluster   x (um)   y (um)   gate    cluster   x (um)   y (um)   gate
 ========= ======== ======== ======= ========= ======== ======== =======
-c00       56.6     12.2     yes     c20       56.6     98.4     yes
-c01       186.2    12.0     no      c21       99.8     98.4     no
-c02       229.4    12.2     yes     c22       143.0    98.7     yes
-c03       35.1     33.9     no      c23       186.2    98.4     no
-c04       78.4     33.8     yes     c24       229.4    98.5     yes
-c05       207.8    33.6     no      c25       45.4     120.0    no
-c06       121.4    39.1     yes     c26       121.3    119.7    yes
-c07       164.6    37.9     no      c27       197.3    120.0    no
-c08       13.4     55.4     yes     c28       50.1     141.6    yes
-c09       56.6     55.2     no      c29       100.8    141.6    no
-c10       100.3    55.2     yes     c30       142.0    141.8    yes
-c11       142.9    55.5     no      c31       192.7    141.8    no
-c12       186.2    54.8     yes     c32       208.6    4.2      yes
-c13       229.4    55.2     no      c33       163.8    3.9      no
-c14       35.0     77.0     yes     c34       136.5    16.9     yes
-c15       78.2     77.0     no      c35       104.4    18.4     no
-c16       121.0    77.0     yes     c36       122.7    149.0    yes
-c17       164.7    77.1     no      c37       79.5     3.9      no
-c18       207.8    77.0     yes     c38       146.3    120.7    yes
-c19       13.4     98.4     no      c39       31.5     3.9      no
+c00       190.6    40.1     yes     c20       189.9    108.4    yes
+c01       206.1    7.2      no      c21       48.1     118.4    no
+c02       162.2    12.4     yes     c22       36.1     34.2     yes
+c03       226.1    36.5     no      c23       146.4    100.3    no
+c04       184.2    34.3     yes     c24       126.3    42.4     yes
+c05       158.1    6.9      no      c25       66.1     52.5     no
+c06       234.1    10.5     yes     c26       104.3    102.3    yes
+c07       184.1    8.5      no      c27       134.1    136.5    no
+c08       218.1    18.4     yes     c28       102.2    14.3     yes
+c09       196.1    20.4     no      c29       198.1    138.4    no
+c10       208.1    30.5     yes     c30       174.3    67.0     yes
+c11       222.2    7.2      no      c31       136.1    18.4     no
+c12       138.2    82.2     yes     c32       22.1     78.3     yes
+c13       100.1    68.3     no      c33       234.2    70.3     no
+c14       116.2    112.5    yes     c34       204.1    82.3     yes
+c15       171.9    74.5     no      c35       52.2     146.5    no
+c16       32.5     82.6     yes     c36       98.1     142.6    yes
+c17       144.3    46.4     no      c37       58.1     7.0      yes
+c18       70.0     90.5     yes     c38       26.1     8.4      yes
+c19       90.2     39.0     no
 ========= ======== ======== ======= ========= ======== ======== =======
 
 The places are the centres of each cluster's cells, from the die's
-south-west corner. Each spare is named ``spare_cNN_ROLE`` (for example
-``spare_c07_nand2``, ``spare_c06_flop``), and each cluster's tie net is
-``spare_cNN_low``. Every spare input is on its cluster's tie net and every
-spare output is open, so no spare switches. The spare flops are on no scan
-chain, with D, SI, SE and CLK tied low, and the scan figures under Test count
-only the functional flops. Release 1.3.1 uses 42 of these spares (below),
-and its six new registers count as functional flops.
+south-west corner. Clusters c00 to c11 stand beside the AXI block.
 
 Metal-only ECOs
 ---------------
 
 A fix after the base layers are made may change only M1 to M7 and the vias
-between them. No cell may be added, removed, moved, resized or swapped to
+between them. It may connect spare cells and change nets, but no cell may be
+added, removed, moved or resized, and no cell may change its master to
 another threshold voltage, spares included. A fix takes the spare inputs
 that it needs off their cluster's tie net, connects the spare outputs that
 it uses, and leaves every other spare input tied. A new register takes a
@@ -298,74 +302,35 @@ have it. The fixed cells, the tree and every unchanged net keep their place
 and wiring, so the fix must be timed and signed off again on the routed
 database.
 
-Release 1.3.1 shows the method (``flow/metal_eco.mk``). The fix is written
-gate by gate in ``eco/status_fix.txt`` against the nets of release 1.3's
-final netlist. ``scripts/spare_eco.py`` takes a spare for each gate, in the
-cluster that keeps its wires shortest, lets another spare stand in where it
-gives the same function with its spare inputs tied (an ``AOI22x1`` with
-paired inputs as a NOR2, say), and checks the patched netlist against the
-synthesis of the patched RTL, the fix's registers under every assignment of
-their inputs. Every changed net is then routed again on M2 to M5, with every
-other net held as it was, so the M6 and M7 masks and the V5 and V6 via
-masks stay those of release 1.3. A net that release 1.3 wires on M6 or M7
-is not taken: the fix takes another net of the same function, or the net
-ahead of a clock leaf's buffer.
-
-Release 1.3.1 STATUS register
------------------------------
-
-Release 1.3.1 adds STATUS at offset 0x04 (interface, section STATUS) on 42
-of release 1.3's 660 spares, in seven clusters by the AXI pins and between
-them and the frame control. It changes 93 nets: 42 new ones and 51 of
-release 1.3's that gain or lose a pin, each routed again on M2 to M5. No
-other net changed, and every M6, M7, V5 and V6 shape is release 1.3's, so
-only the masks from M1 to V4 are new.
-
-======== ===== ==================================================================================
-cluster  used  roles
-======== ===== ==================================================================================
-c01      9     STATUS address register and its decode, write data bit 0, write response, the
-               new AXI registers' clock buffer
-c05      3     read address decode, read data bit 0, read response
-c07      6     clear request seen register and its second delay buffer, DROPPED clear and keep
-c11      3     FAILED flag register, FAILED keep and read
-c12      4     DROPPED flag register, DROPPED and FAILED next state, read data bit 1
-c32      8     FAILED clear request register, write address decode, write data bit 1, read
-               address decode, read response
-c33      9     DROPPED clear request register, write address decode, write strobe, clear
-               request, clear request seen and its first delay buffer
-======== ===== ==================================================================================
-
-``build/flow/results/asap7/ldpc_decoder/release_1_3_1/spare_fix.tsv`` gives
-every used spare pin by pin, and ``make eco-spare-census`` holds the final
-DEF to it and checks every other spare as before. Of the 618 spares left,
-33 clusters are whole, and their reach is 66.0 um (run 034), against 26.7
-um in release 1.3, since the seven clusters that the fix touched stand by
-the AXI pins and at the frame control: a further fix there takes spares from clusters
-farther off, or the cells that c01 to c33 leave.
-
-The three new ``clk`` registers hang on the leaf nets of release 1.3's tree
-that clock the flops ahead of which they stand in their chains. Every leaf
-of the ``s_axi_aclk`` tree is wired on M6, so the three new AXI registers
-hang on a spare buffer of their own (``spare_c01_buf``), fed from the net
-ahead of the tree's second level. In the ECO stage's own timing their clocks
-arrive 157.3 to 161.2 ps after the pin at FF, up to 11.8 ps before release 1.3's earliest AXI
-register (169.1 ps), and the latest AXI register's arrival at SS moves from
-366.6 to 372.2 ps. The ``clk`` tree's spread is unchanged (161.4 to 380.4
-ps). Two spare buffers delay the path from the clear requests into the
-``clk`` register that marks a request as seen, for hold between the clocks.
+Release 1.3.1 showed the method on release 1.3, and its tools stay:
+``scripts/spare_eco.py`` maps a fix written gate by gate against the final
+netlist onto the spares, stitches new flops into the chains and compares
+the patched netlist with the synthesis of the patched RTL, every changed
+net is routed again on M2 to M5 with every other net held as it was
+(``scripts/hold_nets.py``, ``tools/route_changed.tcl``,
+``scripts/splice_routes.py``), so the M6 and M7 masks and the V5 and V6 via
+masks stay, and ``scripts/check_spares.py --fix`` holds the result to the
+fix record. ``make eco-tools-test`` runs the whole chain on a small layout
+with clusters of release 1.4's kinds. A net wired on M6 or M7 is not taken:
+the fix takes another net of the same function, or the net ahead of a clock
+leaf's buffer. Most ``s_axi_aclk`` nets are wired on M6, but the leaf net of
+the AXI read gate's clock pin (``clknet_leaf_1_s_axi_aclk``, at 212.2 um by
+5.7 um) runs on M2 and M3 alone, beside the AXI block, and can feed a spare
+buffer that clocks new AXI registers, as ``spare_c01_buf`` did in release
+1.3.1.
 
 Hand-off views
 --------------
 
-``make eco-views`` writes release 1.3.1's views of the signed-off database
-to ``build/eco/views/`` (``make views`` writes release 1.3's to
-``build/views/``). Run it after ``make signoff``, and give the sign-off
-run's number as ``RUN`` (``make eco-views RUN=nnn``) so that the manifest
-names it. Every view is timed on the parasitics that sign-off extracted,
-which go out with it, and each Liberty view comes from a layout session of
-its own. ``make eco-abstract-compare`` then checks that the LEF abstract
-keeps release 1.1's outline and pins.
+``make views`` writes the views of the signed-off database to
+``build/views/``. Run it after ``make signoff``, and give the sign-off run's
+number as ``RUN`` (``make views RUN=nnn``) so that the manifest names it.
+Every view is timed on the parasitics that sign-off extracted, which go out
+with it, and each Liberty view comes from a layout session of its own.
+``make abstract-compare`` then checks that the LEF abstract keeps release
+1.3.1's outline and pins, and ``make views-release-compare`` compares the
+views with release 1.3.1's (``flow/views_release_1_3_1``) and writes the
+changes to ``build/views/release_compare.rst``.
 
 ============================== ==================================================================
 file                           view
@@ -400,11 +365,44 @@ late, 0.95 early), while the clock-to-output and clock tree arcs do not
 (run 022). Derate the delay arcs at the top as you derate your own cells,
 and leave the setup and hold arcs as they are. Timed so, the views agree
 with the block's own timing within 1 ps at SS, TT and FF (runs 022, 025,
-029 and 032), and within 1.01 ps for release 1.3.1 (run 034). Each corner's view is written in a session that loads that corner
+029 and 032), within 1.01 ps for release 1.3.1 (run 034), and with no arc
+beyond the 3 ps tolerance for release 1.4 (run 040). Each corner's view is written in a session that loads that corner
 alone. From release 1.1 the
 views carry no arcs for ``rst_n`` and ``s_axi_aresetn``, because both are
 asynchronous and enter their own synchronizers. Their rules are under
 Resets, and the numeric SDC bounds their delay to the synchronizers.
+
+Changes against release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins, their directions, the timing arcs, the SDC files' ports and the
+16 scan chains with their ports and controls are release 1.3.1's. Every
+value changed (run 040, ``make views-release-compare``), read at a 20 ps
+transition and a 10 fF load:
+
+========================= ================================= =================================
+value                     release 1.3.1 to release 1.4, SS  FF
+========================= ================================= =================================
+``clk`` insertion delay   179.8 to 349.2 ps, now 119.3 to   100.7 to 201.0 ps, now 77.6 to
+                          242.6 ps                          172.8 ps
+``s_axi_aclk`` insertion  315.5 to 354.2 ps, now 267.3 to   168.5 to 195.0 ps, now 158.6 to
+                          276.6 ps                          164.4 ps
+clock-to-output           up to 139.4 ps shorter            up to 52.5 ps shorter, up to
+                                                            4.7 ps longer
+setup at the inputs       from 266.1 ps less to 127.8 ps    from 139.5 ps less to 48.7 ps
+                          more (``s_axi_wdata[11]``)        more
+hold at the inputs        from 116.2 ps less to 60.4 ps     from 43.1 ps less to 37.7 ps
+                          more (``s_axi_awaddr[3]``)        more
+``clk`` pin capacitance   2.6 fF, now 44.5 fF               3.0 fF, now 46.3 fF
+mean arrival, early and    ``clk`` 43.2 and 52.1 ps, AXI     ``clk`` 8.7 and 10.1 ps, AXI
+late, and with it every    68.8 and 80.1 ps earlier          25.7 and 30.1 ps earlier
+numeric SDC port delay
+========================= ================================= =================================
+
+A chip that held release 1.3.1 must time the block again with release
+1.4's views, balance its clocks to the new insertion delays and take the
+new scan description. The port budgets themselves, counted from the mean
+arrival, are unchanged.
 
 Known limits
 ------------
@@ -416,3 +414,12 @@ their 18.9 mW of power and the static drop that it causes. One mutant of
 the RTL survives the testbench, a decoding context's flush flag kept
 through a reset, and the verification document gives the argument that it
 changes no output.
+
+The ``clk`` pin's load of 44.5 fF comes from three memory clock buffers on
+the port net (Clocks), a consequence of the memories' routing allowance in
+the clock tree stage, to be set again in a later release. Every logic cell
+has a whole spare cluster within 29.05 um, just inside the specification's
+30 um, so a later ECO that places cells must keep to that. The spare flops
+beside the AXI block can be clocked by a metal-only fix through the read
+gate's leaf net alone, since every other ``s_axi_aclk`` net near them is
+wired on M6.

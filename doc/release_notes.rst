@@ -10,12 +10,69 @@ ECO laid in.
 ======= ======== ============================================================== ================
 release commit   change                                                         signed off in
 ======= ======== ============================================================== ================
+1.4     a8a68ba  release 1.3.1 built again, hold buffers cut, spares by AXI     runs 040, 041
 1.3.1   1aa5fe8  STATUS register, as a metal-only ECO on release 1.3's spares   runs 034, 036
 1.3     3bbace7  spare cells for metal-only ECOs, memory hold at its cause      runs 032, 033
 1.2     953f48a  clock gating by valid data, logic power cut by 12%             runs 029, 030
 1.1     952dce8  SLVERR responses, as a functional ECO on release 1.0           runs 023, 026
 1.0     39e90ff  first release                                                  runs 020, 021
 ======= ======== ============================================================== ================
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3.1's function, built again from the RTL in every layer. Its RTL and bench are
+release 1.3.1's patched sources, folded into ``rtl/`` and ``tb/``, so the STATUS register is synthesized like
+the rest of the block: its flops hang on clock tree leaves, its reset comes from the core domain's
+synchronizer and its flops are on the scan chains from stitching. It is a drop-in replacement for release
+1.3.1 in the chip, with the same outline, pins, bumps, port budgets, frame interval and latency.
+
+Releases 1.3 and 1.3.1 lost setup margin and gained hold buffers because the flow's timing before the
+detailed route put the registers' clock 4 to 33 ps later than sign-off's extraction of the routed block, by
+amounts that differ from branch to branch (run 037). Neither the placement estimate nor global route read the
+extraction rules that sign-off extracts with. Every stage now reads them (``tools/parasitics.tcl``), and the
+flow's clock arrivals at the tree stage and global route lie within a few ps of sign-off's. Global route
+then adds hold buffers only where the routed block needs them. The ECO stage repairs hold to 11 ps at FF
+alone and setup to 41 ps on both corners, and the tree stage and global route repair setup to 45 ps.
+
+The spare clusters are of release 1.3's two kinds, but a greedy cover places them where the logic cells are
+(``scripts/spare_cover.py``): twelve within reach of the AXI register block first, then each next one where
+it brings the most logic cells within 29 um of a whole cluster. So 12 spare flops and 156 spare gates lie
+within 40 um of the AXI block, where releases 1.1 and 1.3.1 both made their register fixes, and the 645
+spares take 1.25% of the placed cells.
+
+=================================== ================== =================== ===================
+figure                              release 1.2 (029)  release 1.3.1 (034) release 1.4 (040)
+=================================== ================== =================== ===================
+setup at SS, functional mode        +43.9 ps           +30.4 ps            +79.7 ps
+hold at FF, both modes              +14.1 ps           +16.7 ps            +11.7 ps
+power at TT on the workload         43.709 mW          43.326 mW           42.981 mW
+placed cells                        51,091             52,451              51,517
+hold buffers, register to register  1,064              3,063               424
+hold buffers in all                 2,306              4,076               875
+spare cells                         none               660, 618 unused     645
+static drop, worst rail             1.91%              2.01%               1.95%
+=================================== ================== =================== ===================
+
+The scan chains keep their number and their clock domain split, but hold other flops, and their lengths
+and polarities are those of the views' scan description. A test program for release 1.3.1 must take release
+1.4's. The views differ from release 1.3.1's in their values, not their pins or arcs: the integration notes
+give the changes. Power fell by 0.345 mW against release 1.3.1, and the block carries 3,201 fewer hold
+buffers.
+
+The tree stage feeds three memories' clock buffers from the ``clk`` port net, since it still holds their
+inputs' hold to a routing allowance that the old estimate needed, so the views' ``clk`` pin loads 44.5 fF at
+SS against 2.6 fF, and the ``clk`` insertion delay at SS falls from 179.8 to 349.2 ps to 119.3 to 242.6 ps. A
+chip that held release 1.3.1 must size its clock driver for the new load and balance its tree to the new
+views.
+
+Sign-off of the release database ended SIGNOFF PASS with every goal met, and the project's own checks passed
+(run 040). A clean checkout of a8a68ba with an empty home folder, on a machine that held none of the earlier
+builds, rebuilt it with ``make signoff`` and matched every recorded figure, the hold and spare censuses and
+the views (run 041); run 040's DEF was not kept, so the two DEFs were not compared byte for byte. ``signoff
+run --release`` on run 041's database, in the project checkout, ended SIGNOFF PASS with 29 checks passed, the
+lock and the record among them. CI failed at a8a68ba in its placed-design fault test, which ran the layout
+command without a shell; commit 2e73fe1 mends the test alone, and CI passes there.
 
 Release 1.3.1
 -------------

@@ -601,6 +601,45 @@ assignment of their inputs, up to 2^21. Sign-off then proves the final
 netlist equal to that synthesis and to the patched RTL, and runs the bench
 on the final netlist.
 
+Release 1.4 rebuild
+-------------------
+
+Release 1.4 takes release 1.3.1's patched RTL and bench as they stand: both
+patches are folded into ``rtl/`` and ``tb/``, byte for byte the copy that
+release 1.3.1's ``make eco-source`` made, and sign-off's lock check holds the
+bench to that content. No test changed. The STATUS logic is now synthesized,
+so sign-off's equivalence proofs take it in with the rest of the RTL, its
+lines count in the coverage, and the bench runs on the final netlist in
+sign-off's gate simulation. In run 040 the mutant draws caught 30 of 30 and 19 of 20 (mutant 95 the
+survivor as before), coverage was 100% of lines and branches, and the bench
+passed on the final netlist.
+
+The checks that release 1.4 adds to ``make signoff`` and ``make test`` are
+each seen to fail on a bad input in their own tests:
+
+=========================== ========================================================= ==========================================
+check                       what it holds                                             seen to fail on
+=========================== ========================================================= ==========================================
+``make hold-targets``       the final database's hold buffers: at most 1,100          a census over either bound, a class
+                            register to register and 2,306 in all                     that does not exist, a census that cannot
+                                                                                      be read (``tests/test_hold_census.py``)
+``make spare-census``       12 spare flops and 72 spare gates within 40 um of the     too few flops or gates beside the block,
+                            AXI register block, the spares at most 1.5% of the        no cell of the block, a share or a count
+                            placed cells and the placed cells under release 1.3.1's   over its limit, unused spares alone
+                            52,451, besides release 1.3's rules                       counted after a fix (small layouts)
+``make eco-tools-test``     spare mapping, held routing, splicing and the census      a spare outside the fix record connected,
+                            with a fix record on a small layout whose clusters are    a fix of the wrong function
+                            those that the floorplan places
+``views-release-compare``   the views against release 1.3.1's: the same pins, arcs,   a pin removed or turned, an arc or a
+                            SDC ports and scan chains, with every value's change      chain missing, a worsened value beyond
+                                                                                      ``--tolerance-ps``
+=========================== ========================================================= ==========================================
+
+The small-layout test of the ECO tools found ``scripts/spare_eco.py``
+refusing a valid fix that rewires an input of a gate of the synthesized
+netlist, since it compared every rewired instance exhaustively at a D pin.
+Rewired gates are now compared through the registers that they feed.
+
 Demapper lane unit run
 ----------------------
 
