@@ -368,7 +368,7 @@ abstract-compare:
 # Pins, arcs, SDC ports and scan chains must match, and every value's change is reported for the
 # integration notes.
 views-release-compare:
-	python3 scripts/compare_releases.py --reference flow/views_release_1_3_1 --new $(VIEWS) \
+	python3 scripts/compare_releases.py --reference tools/views_release_1_3_1 --new $(VIEWS) \
 	    --table $(VIEWS)/release_compare.rst --json $(VIEWS)/release_compare.json
 
 abstract-compare-fault:

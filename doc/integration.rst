@@ -329,7 +329,7 @@ Every view is timed on the parasitics that sign-off extracted, which go out
 with it, and each Liberty view comes from a layout session of its own.
 ``make abstract-compare`` then checks that the LEF abstract keeps release
 1.3.1's outline and pins, and ``make views-release-compare`` compares the
-views with release 1.3.1's (``flow/views_release_1_3_1``) and writes the
+views with release 1.3.1's (``tools/views_release_1_3_1``) and writes the
 changes to ``build/views/release_compare.rst``.
 
 ============================== ==================================================================
@@ -347,7 +347,7 @@ file                           view
 ``manifest.tsv``               each file with its checksum, stage, run, commit and whether the work tree was clean
 ============================== ==================================================================
 
-The SDC files load in a timer without the sign-off helper. Each port delay
+The SDC files load in a timer without the sign-off command's SDC procedures. Each port delay
 is its budget from Timing budgets, counted from the mean clock arrival at
 the block's registers at that corner on that corner's parasitics. A -max
 delay counts from the mean late arrival and a -min delay from the mean early

@@ -45,7 +45,7 @@ The ECO stage
 -------------
 
 On step 4's routed block the ECO stage, timing both corners in one session, read the hold of 33 port paths
-under its 11 ps margin with the 3 ps port guard, and laypnr's hold repair then put 882 hold buffers on
+under its 11 ps margin with the 3 ps port guard, and the flow's hold repair then put 882 hold buffers on
 endpoints that met the margin by 11 ps or more, since it pads such ends while the rows have room. With
 ``-hold_missed_only`` (``ECO_HOLD_OPTIONS`` in the tools layer) it mended the 33 by sizing alone, and that
 database was signed off in full with ``--record`` at commit 4f11e44:

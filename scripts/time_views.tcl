@@ -14,7 +14,7 @@ foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {
 read_db $::env(FLOW_DB)
 read_spef $::env(VIEW_SPEF)
 
-# Read the SDC as a chip team would, without the sign-off helper
+# Read the SDC as a chip team would, without the sign-off command's SDC procedures
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
