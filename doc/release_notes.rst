@@ -71,8 +71,9 @@ Sign-off of the release database ended SIGNOFF PASS with every goal met, and the
 builds, rebuilt it with ``make signoff`` and matched every recorded figure, the hold and spare censuses and
 the views (run 041); run 040's DEF was not kept, so the two DEFs were not compared byte for byte. ``signoff
 run --release`` on run 041's database, in the project checkout, ended SIGNOFF PASS with 29 checks passed, the
-lock and the record among them. CI failed at a8a68ba in its placed-design fault test, which ran the layout
-command without a shell; commit 2e73fe1 mends the test alone, and CI passes there.
+lock and the record among them. A clean checkout of 2e73fe1 built run 041's final DEF byte for byte (run 042).
+CI failed at a8a68ba in its placed-design fault test, which ran the layout command without a shell; commit
+2e73fe1 mends the test alone, and CI passes there.
 
 Release 1.3.1
 -------------

@@ -49,6 +49,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 039_  whole sign-off, greedy spares, PASS           +40.6     0         +12.2      0         0         17,202 (48%)      commit 4f11e44
 040_  make signoff: release 1.4, PASS               +79.7     0         +11.7      0         0         17,202 (48%)      commit f7db524
 041_  make signoff of release 1.4's commit          +79.7     0         +11.7      0         0         17,202 (48%)      commit a8a68ba
+042_  make signoff with the CI test fix             +79.7     0         +11.7      0         0         17,202 (48%)      commit 2e73fe1
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -88,6 +89,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _039: 039-release-1-4-attempts.rst
 .. _040: 040-release-1-4-signoff.rst
 .. _041: 041-release-1-4-clean-checkout.rst
+.. _042: 042-release-1-4-test-fix-clean-checkout.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -138,5 +140,6 @@ RTL out with release 1.3's flow to global route as a baseline; its row is that g
 Runs 038 to 041 are release 1.4: run 038 kept run 037's placement and read the extraction rules from the
 clock tree stage on, run 039 placed the block again with the rules, the spares beside the AXI block and the
 45 ps setup margin, and run 040 is release 1.4, whose database before the ECO stage is run 039's. Their
-figures are those of sign-off. Run 041 rebuilt release 1.4's commit from a clean checkout.
+figures are those of sign-off. Run 041 rebuilt release 1.4's commit from a clean checkout, and run 042 the
+commit of the CI test fix after it, to the same final DEF byte for byte.
 
