@@ -25,7 +25,7 @@ ECO_HOLD_OPTIONS = -hold_missed_only
 # Run the ORFS make flow on laypnr
 # The flow takes gatesyn's netlist as given, and the two -o keep make from rebuilding it with Yosys.
 # DONT_USE_CELLS goes on the command line because the platform's config.mk overwrites the design's value.
-# DFFHQx4 is barred since it has no scan twin. Scan flops and clock gates stay free, so that repair can size them.
+# It takes the flow's list (flow/flow.mk). Scan flops and clock gates stay free, so that repair can size them.
 ORFS_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/ldpc_decoder/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     LAYER_PARASITICS_FILE=$(LAYER_PARASITICS) \
     NUM_CORES=$(TOOL_THREADS) \
     SYNTH_NETLIST_FILES=$(ORFS_RESULTS)/1_synth.v \
-    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*" \
+    DONT_USE_CELLS="$(FLOW_DONT_USE)" \
     -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # Simulate in four states with Poppy
