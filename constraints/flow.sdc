@@ -7,5 +7,5 @@ source constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # scan_en settles between shift and capture at the shift clock, never within a functional cycle, so its own
-# buffer tree gets no setup repair at 909 ps. Its hold check stays.
+# buffer tree gets no setup repair at the functional clock. Its hold check stays.
 set_false_path -setup -from [get_ports scan_en]

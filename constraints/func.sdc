@@ -1,12 +1,22 @@
 # ldpc_decoder functional mode
 
+# Speed grade
+# Release 1.5 closes the core clock at 1.25 GHz (800 ps). The same layout is also signed off at the
+# specification's 1.1 GHz (909 ps): that sign-off sets CLK_PERIOD_PS in its mode. Every period-derived budget
+# and bound below follows the period; the port budgets of the symbol, decoded and AXI ports are absolute.
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 800
+}
+
 # Core clock
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # AXI4-Lite clock
 # It is divided by two outside the block, with its rising edges on every second clk edge, so the two clocks are
 # timed together as one synchronous pair and no clock groups are set.
-create_clock -name s_axi_aclk -period 1818 -waveform {0 909} [get_ports s_axi_aclk]
+create_clock -name s_axi_aclk -period [expr {2 * $clk_period}] -waveform [list 0 $clk_period] [get_ports s_axi_aclk]
 
 # Uncertainty
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -72,12 +82,13 @@ set_output_delay {*}$control -max 910 $axi_outputs
 set_output_delay {*}$control -min 0 $axi_outputs
 
 # Resets, test and scan ports, south
+# These take half of their clock's period outside the block, as the specification gives every other port.
 set core_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 455 $core_inputs
+set_input_delay {*}$core -max [expr {$clk_period / 2.0}] $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set_input_delay {*}$control -max 909 [get_ports s_axi_aresetn]
+set_input_delay {*}$control -max $clk_period [get_ports s_axi_aresetn]
 set_input_delay {*}$control -min 0 [get_ports s_axi_aresetn]
-set_output_delay {*}$core -max 455 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [expr {$clk_period / 2.0}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
@@ -85,10 +96,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # no asynchronous clear. Bound that path to one clk period, so that the pin's edge reaches the stage within a
 # cycle, and drop its hold check, which an input without a timing relation to the clock cannot meet.
 set core_reset_stage [get_cells u_core_reset_sync.sync_first*]
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n] -to $core_reset_stage
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $core_reset_stage
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 # s_axi_aresetn reaches only the first stage of the s_axi_aclk domain's synchronizer. Bound it to one
 # s_axi_aclk period, and drop its hold check as for rst_n.
 set axi_reset_stage [get_cells u_axi_reset_sync.sync_first*]
-set_max_delay -ignore_clock_latency 1818 -from [get_ports s_axi_aresetn] -to $axi_reset_stage
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports s_axi_aresetn] -to $axi_reset_stage
 set_false_path -hold -from [get_ports s_axi_aresetn] -to $axi_reset_stage
