@@ -47,6 +47,7 @@ module ldpc_decoder (
 
   // resets and test controls
   logic          core_reset_n;
+  logic          ready_reset_n;
   logic          axi_reset_n;
   logic          clock_test_enable;
   logic          core_reset_active;
@@ -164,17 +165,19 @@ module ldpc_decoder (
 
   // Synchronize each reset to its clock
   reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_reset_n),
+    .rst_port_n (ready_reset_n)
   );
 
   reset_sync u_axi_reset_sync (
-    .clk       (s_axi_aclk),
-    .rst_in_n  (s_axi_aresetn),
-    .test_mode (test_mode),
-    .rst_out_n (axi_reset_n)
+    .clk        (s_axi_aclk),
+    .rst_in_n   (s_axi_aresetn),
+    .test_mode  (test_mode),
+    .rst_out_n  (axi_reset_n),
+    .rst_port_n ()
   );
 
   // Open every clock gate in test mode and during scan shift
@@ -190,6 +193,7 @@ module ldpc_decoder (
   sym_in u_sym_in (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .ready_reset_n     (ready_reset_n),
     .clock_test_enable (clock_test_enable),
     .sym_data          (sym_data),
     .sym_valid         (sym_valid),

@@ -73,7 +73,25 @@ module llr_pack (
   end
 
   // Move the column to the write register with its last beat, unless the frame is dropped there
+  // Each row's slice of the column register has a clock gate of its own, with the same enable, beside that row's
+  // gate. A slice then hangs on a gate with as many flops as the row's, so the tree clocks both at one depth;
+  // one gate for the whole column put its 384 flops a buffer level below the rows and every copy needed hold
+  // buffers.
   assign column_complete = demap_valid && (row == 3'(ROWS - 1)) && !demap_drop;
+
+  for (genvar index = 0; index < ROWS - 1; index++) begin : gen_column
+    logic clk_column_row;
+
+    clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_complete),
+      .test_enable (clock_test_enable),
+      .gated_clk   (clk_column_row)
+    );
+
+    always_ff @(posedge clk_column_row)
+      column_llr[48*index +: 48] <= assembly[index];
+  end
 
   clock_gate u_column_gate (
     .clk         (clk),
@@ -83,8 +101,6 @@ module llr_pack (
   );
 
   always_ff @(posedge clk_column) begin
-    for (int index = 0; index < ROWS - 1; index++)
-      column_llr[48*index +: 48] <= assembly[index];
     column_llr[48*(ROWS-1) +: 48] <= demap_llr;
     load_column <= beat_position[7:3];
     load_msg_slot <= demap_msg_slot;

@@ -4,7 +4,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_port_n
 );
 
   logic sync_first;
@@ -37,5 +38,18 @@ module reset_sync (
   );
 
   assign rst_out_n = functional_reset | test_reset;
+
+  // Give an output port's handshake a select of its own
+  // The reset net fans out through buffers over the whole core, and a handshake masked from it reaches its pin
+  // late in the cycle. This select reads the same stage and drives the port's mask alone.
+  logic functional_port_reset;
+
+  NOR2xp33_ASAP7_75t_R u_select_port (
+    .A (test_mode),
+    .B (sync_n),
+    .Y (functional_port_reset)
+  );
+
+  assign rst_port_n = functional_port_reset | test_reset;
 
 endmodule

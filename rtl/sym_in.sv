@@ -3,6 +3,7 @@
 module sym_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_reset_n,
   input  logic        clock_test_enable,
 
   // west edge
@@ -93,7 +94,8 @@ module sym_in (
     else
       captured <= ready;
 
-  assign sym_ready = ready && rst_n;
+  // ready_reset_n equals rst_n but comes from the synchronizer by a select of its own, off the core's reset net
+  assign sym_ready = ready && ready_reset_n;
 
   // Process the new beat, or the first beat of a frame that waits for its slots
   assign beat_arrived = captured && input_valid;
