@@ -77,16 +77,19 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Repair margins
-# Setup repair aims at the release's 40 ps goal and 5 ps more, by which sign-off's extraction has read some
-# endpoints under the flow's global-route timing. Sign-off's extracted hold slack has come out up to 8 ps under
-# the global-route timing on endpoints near the margin, and timing the block flat in its top costs a few ps
-# more, so hold repair keeps 15 ps.
-export SETUP_SLACK_MARGIN = 45
-export HOLD_SLACK_MARGIN = 15
+# Setup repair aims at the release's 10 ps goal and 5 ps more, by which sign-off's extraction has read some
+# endpoints under the flow's global-route timing. Hold repair aims at the 10 ps goal and 2 ps more: with the
+# estimates on sign-off's extraction rules, hold slack moved by -1.5 ps or less on 95% of the endpoints within
+# 25 ps of a miss from global route to sign-off, and by -4.5 ps at worst, which the ECO stage mends. Every ps of
+# hold padding on the symbol inputs costs about 2 ps of their setup at SS.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
 
-# The clock tree stage clocks the memories early enough for their inputs' hold to clear the margin by 20 ps
-# more, since routing took 10 to 20 ps of hold slack from them after the clock tree stage.
-export HOLD_ROUTE_ALLOWANCE = 20
+# The clock tree stage clocks the memories early enough for their inputs' hold to clear the margin by 5 ps
+# more. With the estimates on sign-off's extraction rules, routing took at most 4.7 ps of hold slack from the
+# memories' inputs between the clock tree stage and sign-off (release 1.4, run 041); the 20 ps that the older
+# estimates needed fed three memories from the clock port's net.
+export HOLD_ROUTE_ALLOWANCE = 5
 
 # Routing
 # Vias into the memories' M4 pins stay inside the pins where they can, to keep access wires off the memories'

@@ -141,7 +141,8 @@ proc memory_slack {inst_name delay corner} {
 # paths gain. A step that takes the inputs under the setup margin is taken back, and the memory stays there
 # for the pass. A step for one memory loads tree nets that others share, so the memories are visited again
 # until a pass moves none. The target is the repair margin plus an allowance for what global and detailed
-# routing take from the hold slack of these inputs.
+# routing take from the hold slack of these inputs. No memory climbs above the root buffer, whose input is the
+# clock port's net: the port's load stays that one buffer's input.
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_ROUTE_ALLOWANCE)}]
 for {set pass 0} {$pass < 4} {incr pass} {
     set moved 0
@@ -152,7 +153,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
         while {![dict exists $settled $inst_name] && [memory_slack $inst_name min fast] < $hold_target} {
             set feed [$input getNet]
             set upper [net_driver $feed]
-            if {$upper eq "" || ![string match "BUF*" [[$upper getMaster] getName]]} {
+            if {$upper eq "" || ![string match "BUF*" [[$upper getMaster] getName]]
+                    || [llength [[[$upper findITerm A] getNet] getBTerms]]} {
                 dict set settled $inst_name 1
                 break
             }

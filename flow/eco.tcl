@@ -1,14 +1,14 @@
 # Sign-off ECO on the routed design
 
-# Load the step's corners and the routed database
-# The setup step times both corners, for setup at SS and the slew and capacitance limits at both. The hold
-# step times FF alone, as sign-off does one corner a session: with both corners loaded, the port budgets
-# counted from a reference register whose FF arrival read 4.4 ps earlier than in a session of FF alone, and
-# the stage mended symbol input paths that sign-off finds 13 ps over hold, at 30 ps of their setup slack.
-# The kit has two SIMPLE RVT libraries at FF, and the older one is the one that sign-off reads.
+# Load the step's corner and the routed database
+# Each step times one corner, as sign-off does one corner a session: with both corners loaded, the port
+# budgets count from a reference register whose arrival reads otherwise, by 4.4 ps at FF in release 1.4 and by
+# 13.7 ps of symbol input setup at SS at 800 ps. The setup step times SS, for setup and the slew and capacitance
+# limits, the hold step FF, and the check step SS again on the hold step's result, which the hold step cannot
+# see. The kit has two SIMPLE RVT libraries at FF, and the older one is the one that sign-off reads.
 set platform $::env(PLATFORM_DIR)
 set step $::env(ECO_STEP)
-set corners [expr {$step eq "setup" ? {SS FF} : {FF}}]
+set corners [dict get {setup SS hold FF check SS} $step]
 set macros {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64}
 define_corners {*}$corners
 foreach corner $corners {
@@ -22,6 +22,7 @@ foreach corner $corners {
     }
 }
 read_db $::env(ECO_DB)
+set_dont_use $::env(ECO_DONT_USE)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -38,11 +39,29 @@ if {$step eq "hold" && $::env(ECO_SETUP_CHANGED)} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $::env(ECO_OUT).spef
     read_spef -corner FF $::env(ECO_OUT).spef
+} elseif {$step eq "check"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ECO_OUT).spef
+    read_spef -corner SS $::env(ECO_OUT).spef
 } else {
     foreach corner $corners {
         read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
     }
 }
+# Report SS setup after the hold step
+# Nothing is mended here: the worst ends go to the log, and sign-off judges them.
+if {$step eq "check"} {
+    set setup [worst_slack -max]
+    puts [format "eco: check step, setup %.1f ps at SS after the hold step" $setup]
+    foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+            -slack_max $::env(ECO_SETUP_MARGIN)] {
+        puts [format "eco: check step, under the %s ps margin: %s from %s, %.1f ps" $::env(ECO_SETUP_MARGIN) \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]] \
+            [get_property $path slack]]
+    }
+    exit 0
+}
+
 puts "eco: $step step, before"
 report_worst_slack -max
 report_worst_slack -min

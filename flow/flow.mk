@@ -8,6 +8,12 @@ FLOW_MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram_256
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
 
+# Bar cells from every layout stage
+# The x1p and xp cells are barred as the platform does, and DFFHQx4, which has no scan twin. Buffers come in
+# SLVT alone: on the symbol inputs, whose hold at FF needs some 50 ps of delay within 183 ps of setup budget at
+# SS, an RVT buffer costs its FF delay about 2.45 times at SS and an SLVT one about 2.1 times.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -48,11 +54,13 @@ $(FLOW_WORK)/floorplan.mk: $(FLOW_RESULTS)/1_synth.v flow/die_size.py
 	    --output $@
 
 # Floorplan
-# Each stage runs whole once one of its inputs changes, and starts from the database of the stage before.
+# Each stage runs whole once one of its inputs changes, and starts from the database of the stage before. The
+# make files count as inputs of the first layout stage, since they hold the settings of every stage, such as
+# the barred cells.
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorplan.mk flow/config.mk \
-        flow/floorplan_pre.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+        flow/floorplan_pre.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/flow.mk tools/tools.mk
 	$(ORFS) do-floorplan
 
 # Place
@@ -106,13 +114,14 @@ IR_RESULTS ?= $(FLOW_RESULTS)
 IR_STAGE ?= 3_place
 IR_POWER ?= build/signoff_full/power/instances.tsv
 IR_MACRO_POWER ?= assumed
-IR_WORK = $(FLOW_WORK)/ir/$(IR_STAGE)_$(IR_MACRO_POWER)
+IR_MACRO_SCALE ?= 1.0
+IR_WORK = $(FLOW_WORK)/ir/$(IR_STAGE)_$(IR_MACRO_POWER)_$(IR_MACRO_SCALE)
 
 ir-estimate: $(IR_RESULTS)/$(IR_STAGE).def $(IR_RESULTS)/$(IR_STAGE).odb scripts/ir_estimate.tcl scripts/power_sources.py
 	mkdir -p $(IR_WORK)
 	python3 scripts/power_sources.py $< $(IR_WORK)/power_sources.toml
 	IR_DB=$(IR_RESULTS)/$(IR_STAGE).odb IR_SOURCES=$(IR_WORK)/power_sources.toml IR_POWER=$(IR_POWER) \
-	    IR_MACRO_POWER=$(IR_MACRO_POWER) IR_OUT=$(IR_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
+	    IR_MACRO_POWER=$(IR_MACRO_POWER) IR_MACRO_SCALE=$(IR_MACRO_SCALE) IR_OUT=$(IR_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
 	    $(LAYOUT_TCL) scripts/ir_estimate.tcl > $(IR_WORK)/ir_estimate.log; status=$$?; \
 	    grep '^ir_estimate:' $(IR_WORK)/ir_estimate.log || tail -n 20 $(IR_WORK)/ir_estimate.log; exit $$status
 
@@ -125,12 +134,14 @@ ECO_FILL_CELLS = $(foreach flavour,L R SL,$(addsuffix $(flavour),FILLERxp5_ASAP7
 
 eco: $(FLOW_RESULTS)/7_eco.gds
 
-# The margins are the release's goals of 40 ps for setup and 10 ps for hold, and 1 ps more, by which this
+# The margins are the release's goals of 10 ps for setup and 10 ps for hold, and 1 ps more, by which this
 # stage's timing on sign-off's parasitics has read up to 0.5 ps away from sign-off's. The stage runs in two
-# steps (flow/eco.tcl says why): setup and limits on both corners, then hold at FF alone.
-ECO_SETUP_MARGIN = 41
+# steps, each on one corner (flow/eco.tcl says why): setup and limits at SS, then hold at FF. A last session
+# times SS setup on the result, which the hold step cannot see, and writes the worst ends to its log.
+ECO_SETUP_MARGIN = 11
 ECO_HOLD_MARGIN = 11
 ECO_SETTINGS = ECO_SDC=constraints/flow.sdc ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+    ECO_DONT_USE="$(FLOW_DONT_USE)" \
     ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" PLATFORM_DIR=$(PLATFORM_COPY) \
     FILL_CELLS="$(ECO_FILL_CELLS)"
 
@@ -143,6 +154,9 @@ $(FLOW_RESULTS)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl tools/tools.
 	    ECO_OUT=$(FLOW_RESULTS)/7_eco $(ECO_SETTINGS) \
 	    $(LAYOUT_TCL) flow/eco.tcl > $(FLOW_WORK)/eco_hold.log || { tail -n 20 $(FLOW_WORK)/eco_hold.log; exit 1; }
 	grep '^eco:' $(FLOW_WORK)/eco_hold.log
+	ECO_STEP=check ECO_DB=$(FLOW_RESULTS)/7_eco.odb ECO_OUT=$(FLOW_WORK)/eco_check $(ECO_SETTINGS) \
+	    $(LAYOUT_TCL) flow/eco.tcl > $(FLOW_WORK)/eco_check.log || { tail -n 20 $(FLOW_WORK)/eco_check.log; exit 1; }
+	grep '^eco:' $(FLOW_WORK)/eco_check.log
 
 $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/7_eco.odb
 	cd $(FLOW_RESULTS) && GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=ldpc_decoder \
