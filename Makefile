@@ -154,16 +154,29 @@ shift-faults: $(NETLISTS)/3_place.v $(FLOW_RESULTS)/3_place.odb
 # Rebuild to GDS, mend by ECO and sign off
 # The ECO reads sign-off's own parasitics of the routed design, so a parasitics-only run on 6_final comes
 # first. The project's own checks run after sign-off, whatever its verdict.
+# The layout is signed off twice, at release 1.5's 1.25 GHz and at the specification's 1.1 GHz, each run in a
+# folder of its own. The two run side by side, or one after the other with --record, since both write the record.
 SIGNOFF_PARASITICS ?= build/signoff_full/parasitics
 SIGNOFF_FULL = $(patsubst %/parasitics,%,$(SIGNOFF_PARASITICS))
+SIGNOFF_CONFIG_BASE = signoff/ldpc_decoder_1g1.toml
+SIGNOFF_OUT_BASE = build/signoff/ldpc_decoder_1g1
+SIGNOFF_BASE = signoff run $(SIGNOFF_CONFIG_BASE) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT_BASE)
 FINAL_STAGE ?= 7_eco
 OWN_CHECKS = scan-shift-final bench-xcheck final-checks check-floorplan spare-census spare-faults hold-targets \
-    bench-figures ir-final
+    bench-figures ir-final clock-pin-load clock-pin-load-fault
 signoff: platform
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) -D stage=6_final --only parasitics --out $(SIGNOFF_FULL)
 	$(MAKE) --no-print-directory eco
-	$(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT); status=$$?; \
+	if [ -n "$(SIGNOFF_RECORD)" ]; then \
+	  $(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(SIGNOFF_BASE) > $(SIGNOFF_OUT_BASE).log 2>&1; base=$$?; \
+	else \
+	  { $(SIGNOFF_BASE) > $(SIGNOFF_OUT_BASE).log 2>&1; echo $$? > $(SIGNOFF_OUT_BASE).status; } & \
+	  $(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; wait; base=$$(cat $(SIGNOFF_OUT_BASE).status); \
+	fi; \
+	echo "sign-off at 1.1 GHz ($(SIGNOFF_CONFIG_BASE)):"; tail -n 40 $(SIGNOFF_OUT_BASE).log; \
+	[ "$$base" = 0 ] || status=1; \
 	python3 scripts/run_steps.py $(OWN_CHECKS) --record build/signoff_steps.tsv || status=1; exit $$status
 
 # Run the metal-only ECO tools on a small layout
@@ -181,17 +194,42 @@ hold-targets:
 	$(MAKE) --no-print-directory hold-census HOLD_STAGE=$(FINAL_STAGE) \
 	    HOLD_LIMITS="--max-total 2306 --max-class register=1100"
 
+# Hold the clock pin's load to what the chip's clock driver expects
+# The clk port's net may reach the tree's root buffer alone, and the pin's load at SS, pins and wire, stays
+# within 5 fF (release 1.3.1's views: 2.6 fF; release 1.4's: 44.5 fF, with three memory clock buffers on the net).
+# The fault run moves a memory clock buffer's input onto the port's net, as release 1.4's tree stage did, and
+# must fail.
+CLOCK_LOAD_SETTINGS = LOAD_DB=$(FLOW_RESULTS)/$(FINAL_STAGE).odb LOAD_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+    LOAD_PORT=clk LOAD_MAX_FF=5 LOAD_MAX_PINS=1 PLATFORM_DIR=$(PLATFORM_COPY)
+CLOCK_LOAD_WORK = build/clock_pin_load
+.PHONY: clock-pin-load clock-pin-load-fault
+clock-pin-load:
+	mkdir -p $(CLOCK_LOAD_WORK)
+	$(CLOCK_LOAD_SETTINGS) $(LAYOUT_TCL) scripts/clock_pin_load.tcl > $(CLOCK_LOAD_WORK)/load.log 2>&1; status=$$?; \
+	grep '^clock_pin_load:' $(CLOCK_LOAD_WORK)/load.log || tail -n 20 $(CLOCK_LOAD_WORK)/load.log; \
+	grep -q '^clock_pin_load: PASS' $(CLOCK_LOAD_WORK)/load.log && [ $$status = 0 ]
+
+clock-pin-load-fault:
+	mkdir -p $(CLOCK_LOAD_WORK)
+	$(CLOCK_LOAD_SETTINGS) LOAD_FAULT=clkbuf_memory_0 $(LAYOUT_TCL) scripts/clock_pin_load.tcl \
+	    > $(CLOCK_LOAD_WORK)/fault.log 2>&1; status=$$?; \
+	grep '^clock_pin_load:' $(CLOCK_LOAD_WORK)/fault.log || tail -n 20 $(CLOCK_LOAD_WORK)/fault.log; \
+	if [ $$status = 1 ] && grep -q '^clock_pin_load: fault planted' $(CLOCK_LOAD_WORK)/fault.log \
+	    && grep -q '^clock_pin_load: FAIL total' $(CLOCK_LOAD_WORK)/fault.log; then \
+	  echo "clock-pin-load-fault: the memory buffer on the port's net was found"; \
+	else echo "clock-pin-load-fault: the check missed the planted fault"; exit 1; fi
+
 # Count the spare cells and measure their reach
 # The check holds a stage's DEF to the spare record that the floorplan wrote: every spare in its place with its
 # master, its inputs tied low in its own cluster and its outputs open, a whole cluster within 30 um of every
 # placed logic cell, and enough spare flops and gates beside the AXI register block. The spares' share of the
 # placed cells is judged on the final database, which holds the tree's and the repairs' cells too, and so are
-# the placed cells themselves, which must stay under release 1.3.1's 52,451.
+# the placed cells themselves, which release 1.5 holds to 54,000, about 5% over release 1.4's 51,517.
 SPARE_STAGE ?= $(FINAL_STAGE)
 SPARE_WORK = build/spares
 SPARE_RECORD = $(FLOW_RESULTS)/spare_cells.tsv
 SPARE_MAX_SHARE = 1.5
-MAX_PLACED_CELLS = 52450
+MAX_PLACED_CELLS = 54000
 SPARE_NEAR_BLOCK = u_axi_regs.
 SPARE_NEAR_DISTANCE = 40
 SPARE_NEAR_FLOPS = 12
@@ -214,9 +252,11 @@ spare-faults: $(FLOW_RESULTS)/$(SPARE_STAGE).def $(SPARE_RECORD) tests/test_chec
 	    python3 tests/test_check_spares.py RealLayout
 
 # Estimate the static drop with the specification's memory power
-# It cross-checks sign-off's ir item with the router's own grid analysis.
+# It cross-checks sign-off's ir item with the router's own grid analysis. The specification gives the memories'
+# power at 1.1 GHz, so the estimate at 1.25 GHz scales it by 1,250/1,100.
 ir-final:
-	$(MAKE) --no-print-directory ir-estimate IR_STAGE=$(FINAL_STAGE) IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv
+	$(MAKE) --no-print-directory ir-estimate IR_STAGE=$(FINAL_STAGE) IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv \
+	    IR_MACRO_SCALE=1.13636
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SHIFT_STAGE=$(FINAL_STAGE)
@@ -364,11 +404,11 @@ power-breakdown: $(FLOW_RESULTS)/$(POWER_STAGE).odb scripts/power_breakdown.tcl 
 abstract-compare:
 	python3 scripts/compare_abstract.py --reference flow/abstract_release_1_3_1.tsv $(VIEWS)/ldpc_decoder.lef
 
-# Compare the views with release 1.3.1's
+# Compare the views with release 1.4's
 # Pins, arcs, SDC ports and scan chains must match, and every value's change is reported for the
 # integration notes.
 views-release-compare:
-	python3 scripts/compare_releases.py --reference tools/views_release_1_3_1 --new $(VIEWS) \
+	python3 scripts/compare_releases.py --reference tools/views_release_1_4 --new $(VIEWS) \
 	    --table $(VIEWS)/release_compare.rst --json $(VIEWS)/release_compare.json
 
 abstract-compare-fault:

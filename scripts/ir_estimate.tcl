@@ -60,8 +60,14 @@ close $table
 
 # Replace the memories' power
 # The assumed figure stands in for the Liberty placeholder, or is added to it as sign-off does when IR_MACRO_POWER
-# is "added".
+# is "added". The specification gives it at 1.1 GHz, and IR_MACRO_SCALE scales it to another clock.
 set assumed_mw {fakeram7_64x256 2.5 fakeregfile_128x64 1.5 fakeram_256x64 1.2}
+set macro_scale [expr {[info exists ::env(IR_MACRO_SCALE)] && $::env(IR_MACRO_SCALE) ne "" ? $::env(IR_MACRO_SCALE) : 1.0}]
+dict for {master milliwatts} $assumed_mw {
+    dict set assumed_mw $master [expr {$milliwatts * $macro_scale}]
+}
+puts [format "ir_estimate: memory powers %s mW (scaled by %.4f)" \
+    [join [lmap {master milliwatts} $assumed_mw {format "%s %.2f" $master $milliwatts}] ", "] $macro_scale]
 set total_w 0.0
 set macro_w 0.0
 set matched 0
