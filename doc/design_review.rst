@@ -527,3 +527,137 @@ below M6 to be clocked by a metal-only fix, as release 1.3.1's was.
        hold at sign-off, with the memories kept below the tree's root
        buffer.
      - Run 040's view comparison. Open.
+
+
+Release 1.5 implementation plan
+-------------------------------
+
+Release 1.5 is release 1.4's function closed with ``clk`` at 800 ps
+(1.25 GHz) and ``s_axi_aclk`` at 1,600 ps, in the same outline with the
+same pins and port budgets. The same routed database must also sign off
+at 909 ps. The plan was reviewed from the requirements, release 1.4's
+database timed at 800 ps and a first trial layout of the changed sources,
+before the first recorded run. The review's findings (37 to 41 below)
+changed it, and this section gives the plan as drafted, with the findings'
+answers in the table.
+
+Release 1.4 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's routed database (run 041, a clean build of its commit) was
+timed at 800 ps on sign-off's SS parasitics by
+``scripts/setup_classes.tcl``. 82 endpoints fail, worst -29.4 ps:
+
+================================ ======= ======== ======= ===========
+class                             ends    worst    depth   wire share
+================================ ======= ======== ======= ===========
+symbol port (inputs, sym_ready)   36      -29.4    2-5     under 2%
+recovery (uncoded bit sums)       44      -12.6    12-18   1-3%
+frame counter (32-bit count)      1       -6.4     25      under 1%
+demapper parity                   1       -2.2     17      under 1%
+================================ ======= ======== ======= ===========
+
+No memory output, permutation network, check lane, LLR packer, AXI or
+recovery-check (asynchronous) path fails. The symbol data inputs carry three
+hold buffers each (data path 155 ps at SS), because their register's clock
+comes 14.5 ps after the mean at FF and 10 ps before it at SS, and a hold
+buffer costs 2.5 times at SS what it gives at FF.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func.sdc`` takes the period from ``CLK_PERIOD_PS`` (800 by
+default, 909 for the 1.1 GHz sign-off). The symbol, decoded and AXI budgets
+stay absolute (590, 410 and 910 ps). The other ports' budgets stay half of
+their clock's period, and each reset's ``set_max_delay`` bound stays one
+period of its own clock (800 and 1,600 ps), since each reset pin must reach
+the first flop of its synchronizer within a cycle. The clocks stay one
+synchronous pair with the 30 ps pin skew on every path between them.
+
+Fixes at the cause
+~~~~~~~~~~~~~~~~~~
+
+- Clock root: release 1.4's memory inputs lost at most 4.7 ps of hold from
+  the tree stage to sign-off. The routing allowance drops from 20 to 5 ps,
+  and no memory climbs above the root buffer.
+- ``sym_ready`` is masked by the core reset. The mask comes from the
+  synchronizer's second stage through the reset net's buffer tree, which
+  global route timed at -20.4 ps. A copy of the second stage (same input,
+  same edge) drives the mask alone.
+- The LLR packer's column register hangs on one gate of 384 flops, a buffer
+  level below the rows' gates of 48 flops. Each row's slice of the column
+  gets a gate of its own with the same enable.
+- Setup repair aims at the 10 ps goal plus 5 ps in the tree stage and global
+  route, and 1 ps in the ECO stage. Sizing and Vt swap take the recovery
+  sums, the frame counter and the demapper, within the SLVT share.
+
+Power, drop and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's 39.1 pJ a cycle gives 48.8 mW at 1.25 GHz against the 50 mW
+target, so the repairs have about 1 mW. The own drop estimate runs with
+the memory powers scaled by 1,250/1,100. Faster cells shorten hold paths,
+and the hold census of the final database is held to 1,100 register to
+register and 2,306 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - The plan had no fix for the symbol input class, the worst one at
+       800 ps. Only 183 ps are left inside the block, and the 5% derates on
+       the clock paths, which get no reconvergence credit against the mean
+       reference, take some 28 ps of it at SS and ask some 27 ps more hold
+       delay at FF. A delay cell on these paths costs about 2.45 times its
+       FF delay at SS in RVT, so the window closed. In the trial the tree
+       stage and global route stopped with hold unrepaired on the symbol
+       data register.
+     - high
+     - Every buffer of the flow is SLVT (about 2.1 times), hold repair
+       keeps 12 ps where it kept 15, and each ECO step times one corner, so
+       that the setup step sees these paths as sign-off does. Moving the
+       register's clock earlier was tried and taken back (run 044).
+     - Run 044, steps 1 to 10, and sign-off's slack at 800 ps (run 045).
+   * - 38
+     - A copy of the reset synchronizer's second stage gave the first stage
+       two loads, which the crossing check refuses, since two second stages
+       can settle apart after a metastable first one. Scan insertion also
+       took the copy into a chain.
+     - high
+     - One second stage. ``sym_ready``'s mask gets a select cell of its own
+       on that stage, beside the one for the core's reset net.
+     - Sign-off's crossings check and the chain record (run 045).
+   * - 39
+     - The bench takes its period from the design description (909 ps), so
+       power at 1.25 GHz would be timed at the wrong clock and the drop
+       check, which needs that power, could not run.
+     - high
+     - The 1.25 GHz configuration runs the workload with
+       ``+period_ns=0.8``; the description keeps 909 ps for the 1.1 GHz
+       one.
+     - Sign-off's power and ir checks in both configurations (run 045).
+   * - 40
+     - The enable of the symbol data register's clock gate, ``ready &&
+       sym_valid``, met 590 ps by 14.8 ps in the trial, and the DC gates
+       that repair picks ask 60 to 70 ps of setup.
+     - medium
+     - A plain gate, a gate behind the input gate with ``sym_valid`` alone
+       as its enable, and a select in place of the gate were each tried.
+       The plain gate's longer delay ate its setup gain, and the other two
+       put the register later or its select path over budget. The gate
+       stays as in release 1.4.
+     - Run 044, steps 3 to 7; the enable's slack at sign-off (run 045).
+   * - 41
+     - The ECO stage's hold step times FF alone and cannot see SS setup,
+       so padding there can take the symbol inputs under the setup goal
+       unseen.
+     - medium
+     - A check step times SS on the hold step's result and lists the ends
+       under the margin in the stage's log.
+     - The ECO log of run 045.

@@ -317,9 +317,10 @@ ahead of the registers' mean, which also gives their read paths more time.
 Clocks and resets
 -----------------
 
-The core runs on ``clk`` (909 ps). The AXI4-Lite slave runs on
+The core runs on ``clk`` (909 ps, 1.1 GHz). The AXI4-Lite slave runs on
 ``s_axi_aclk`` (1,818 ps), which is divided from the core clock outside the
-block with its rising edges on every second ``clk`` edge. The two clocks are
+block with its rising edges on every second ``clk`` edge. From release 1.5
+the block also closes at 1.25 GHz (see Speed grades). The two clocks are
 timed together, and no signal between them needs a synchronizer.
 Configuration registers live in the AXI domain and are taken by the core at
 the start of each frame. Counters live in the core domain.
@@ -383,6 +384,50 @@ A reset of the AXI domain alone returns the configuration registers to their
 reset values and drops an access in progress. Decoding goes on, and a frame
 that starts after the reset uses the reset values.
 
+Speed grades
+------------
+
+From release 1.5 one layout serves two grades. The base grade runs ``clk``
+at 909 ps, as above. The fast grade runs it at 800 ps (1.25 GHz) with
+``s_axi_aclk`` at 1,600 ps, still divided by two. The block behaves the
+same cycle for cycle at either clock, so a frame takes 1,302 cycles at most
+and decoding keeps up with a port (a frame every 1,280 ns) with 7.5% of
+the time to spare at 1.1 GHz and 19% at 1.25 GHz. Both grades are timed at SS (0.63 V, 100 C) for
+setup and at FF for hold, with 27 ps of setup and 8 ps of hold uncertainty
+and 5% derates early and late, 10% on the memories, which have a typical
+view only.
+
+The port budgets are times, not shares of the period, since the wires
+outside the block do not get faster with the clock:
+
+=================== ========== ============================ ===========================
+ports               outside    inside at 909 ps             inside at 800 ps
+=================== ========== ============================ ===========================
+``sym_*``           590 ps     292 ps (35%)                 183 ps (23%)
+``dec_*``           410 ps     472 ps (52%)                 363 ps (45%)
+``s_axi_*``         910 ps     881 ps of 1,818 ps (48%)     663 ps of 1,600 ps (41%)
+other ports         half       half, less 27 ps             half, less 27 ps
+=================== ========== ============================ ===========================
+
+The inside figures take the setup uncertainty off. The symbol inputs are the
+tightest. Their 183 ps at 800 ps must hold the input buffer, the hold delay
+that the same input needs at FF and the capture register's setup, and they
+count from the mean clock arrival at the registers, so a register that is
+clocked after the mean gains setup time at SS and loses it again as hold
+delay at FF. A delay cell costs about twice its FF delay at SS, so the symbol data
+register hangs on an ungated leaf, with the registers' mean (see Clock
+gating and scan).
+
+The memories give their read data 218 ps after the clock at SS, 240 ps with
+the 10% derate, which leaves 560 ps at 800 ps for the read paths. The
+memories are clocked ahead of the registers (see Memories), which adds to
+that. The check lanes' one-cycle recurrence (stage C6, the check update)
+has the whole period for its comparison of the new magnitude with the
+running minima and the write of the new state. Each reset pin must reach the
+first flop of its synchronizer within one period of its own clock (800 or
+1,600 ps in the fast grade), and the paths between the two clocks keep the
+30 ps pin skew in both grades.
+
 Clock gating and scan
 ---------------------
 
@@ -397,7 +442,8 @@ the valid bit of the data that they take:
 group                      clocked at the end of a cycle with           bits
 ========================== ============================================ ==========================
 symbol data register       ``sym_valid`` high and the input ready       32
-                           register (behind ``sym_ready``) set
+(a select from release     register (behind ``sym_ready``) set
+1.5)
 demapper lanes and tags    a beat in the demapper's input or one of     2 x 288 and 12
                            its first two stages
 recovery group stage       a group extracted from the head column       60
@@ -432,10 +478,13 @@ as before. While the core is in reset the input ready register is set, so
 the symbol data register can still take the pins, but no beat is processed
 until the reset ends.
 
-``sym_valid`` now reaches a clock gate's enable through one AND gate. The
-gate takes its clock ahead of the registers and needs more setup than a
-flop, and the path is held to the same 590 ps input budget as the data
-pins.
+From release 1.5 the symbol data register is not gated. It takes the pins
+through a select when ``sym_valid`` is high and the input ready register is
+set, and holds its value otherwise, so the demapper sees the same data as
+with a gate. At 800 ps a gate did not fit the symbol budget: its enable
+needs about 70 ps of setup before the gate's clock edge, and the registers
+behind a gate are clocked a gate's delay after the registers' mean, which
+the pins' hold delay at FF has to pay for at SS.
 
 Every flop except those of the reset synchronizers is replaced by a scan flop
 after the floorplan and stitched into one of 16 chains by location. Once the
