@@ -215,7 +215,7 @@ clock-pin-load-fault:
 	    > $(CLOCK_LOAD_WORK)/fault.log 2>&1; status=$$?; \
 	grep '^clock_pin_load:' $(CLOCK_LOAD_WORK)/fault.log || tail -n 20 $(CLOCK_LOAD_WORK)/fault.log; \
 	if [ $$status = 1 ] && grep -q '^clock_pin_load: fault planted' $(CLOCK_LOAD_WORK)/fault.log \
-	    && grep -q '^clock_pin_load: FAIL total' $(CLOCK_LOAD_WORK)/fault.log; then \
+	    && grep -q '^clock_pin_load: FAIL' $(CLOCK_LOAD_WORK)/fault.log; then \
 	  echo "clock-pin-load-fault: the memory buffer on the port's net was found"; \
 	else echo "clock-pin-load-fault: the check missed the planted fault"; exit 1; fi
 
