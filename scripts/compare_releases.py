@@ -9,6 +9,9 @@ import os
 import re
 import sys
 
+# A number in an evaluated constraint line
+NUMBER = re.compile(r"(?<![\w.\[])-?\d+(?:\.\d+)?(?![\w.\]])")
+
 TRANSITION_PS = 20.0
 LOAD_FF = 10.0
 CAPACITANCE_LIMIT = 0.10
@@ -1064,6 +1067,7 @@ class Comparison:
         self.tolerance = tolerance
         self.structure = []
         self.changes = []
+        self.constraint_changes = []
         self.failures = []
 
     def structural(self, text):
@@ -1149,10 +1153,25 @@ def compare_sdc(comparison, mode, corner, reference, new):
             comparison.change("sdc", where, key, entry["kind"], entry["value"], after[key]["value"],
                               port_group(entry["port"]) if entry["port"] else None, entry["port"])
 
-    # Every other constraint line must read the same once evaluated
-    for line in sorted(set(before_others) ^ set(after_others)):
-        side = "missing from" if line in before_others else "added in"
-        comparison.structural(f"{where}: '{line}' {side} the new SDC")
+    # Every other constraint line must read the same once evaluated, but for its numbers
+    # A line whose numbers alone changed, such as a clock's period in another speed grade, is reported as a
+    # changed value. Any other line that only one side holds is a structural difference.
+    gone = sorted(set(before_others) - set(after_others))
+    come = sorted(set(after_others) - set(before_others))
+    shapes = {}
+    for line in come:
+        shapes.setdefault(NUMBER.sub("#", line), []).append(line)
+    for line in gone:
+        matches = shapes.get(NUMBER.sub("#", line))
+        if matches:
+            now = matches.pop(0)
+            comparison.constraint_changes.append({"where": where, "reference": line, "new": now})
+            say(f"  {where}: '{line}' became '{now}'")
+        else:
+            comparison.structural(f"{where}: '{line}' missing from the new SDC")
+    for lines in shapes.values():
+        for line in lines:
+            comparison.structural(f"{where}: '{line}' added in the new SDC")
 
 
 def compare_scan(comparison, reference, new):
@@ -1328,6 +1347,12 @@ def write_rst(path, args, comparison, failure_rows, kinds, groups, latency, sdc_
         total = sum(row["count"] for row in sdc_rows)
         lines += [f"None of the {total} SDC delay, latency and uncertainty values changes.", ""]
 
+    # List the constraint lines whose numbers changed
+    if comparison.constraint_changes:
+        rows = [[entry["where"], entry["reference"], entry["new"]] for entry in comparison.constraint_changes]
+        lines += simple_table("Constraint lines whose numbers alone changed", ["Mode, corner", "Reference", "New"],
+                              rows)
+
     # List the scan chains that changed
     changed = [row for row in scan_rows if row["reference_length"] != row["new_length"] or
                row["reference_polarity"] != row["new_polarity"]]
@@ -1424,6 +1449,8 @@ def main():
     sdc_count = sum(row["count"] for row in sdc_rows)
     sdc_changed = sum(row["changed"] for row in sdc_rows)
     say(f"SDC: {sdc_changed} of {sdc_count} values changed")
+    if comparison.constraint_changes:
+        say(f"SDC: {len(comparison.constraint_changes)} other constraint lines changed in their numbers alone")
     scan_changed = sum(1 for row in scan_rows if row["reference_length"] != row["new_length"] or
                        row["reference_polarity"] != row["new_polarity"])
     say(f"scan: {len(reference['scan']['chains'])} chains in the reference, {len(new['scan']['chains'])} in the new "
@@ -1445,7 +1472,8 @@ def main():
                              "clock_insertion": {"input_transition_ps": TRANSITION_PS},
                              "method": "linear interpolation"},
                   "structure": comparison.structure, "failures": comparison.failures, "failure_groups": failure_rows,
-                  "changes": comparison.changes, "liberty_kinds": kinds, "liberty_groups": groups,
+                  "changes": comparison.changes, "constraint_changes": comparison.constraint_changes,
+                  "liberty_kinds": kinds, "liberty_groups": groups,
                   "clock_latency": latency, "sdc": sdc_rows, "scan": scan_rows,
                   "result": "PASS" if passed else "FAIL"}
         with open(args.json, "w") as handle:

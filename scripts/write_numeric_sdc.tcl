@@ -75,6 +75,60 @@ set mode [file rootname [file tail $source_sdc]]
 set text [list "# Written by scripts/write_numeric_sdc.tcl from $source_sdc and the $stage database at $corner" ""]
 set budget_clocks {}
 set rewritten 0
+
+# Join each command's lines
+# A command whose braces stay open goes on over the next lines, such as the test of the period's setting.
+set commands {}
+set pending ""
+foreach line $lines {
+    set pending [expr {$pending eq "" ? $line : "$pending\n$line"}]
+    if {[info complete $pending]} {
+        lappend commands $pending
+        set pending ""
+    }
+}
+if {$pending ne ""} {
+    error "write_numeric_sdc: $source_sdc ends inside a command"
+}
+
+# Give the SDC's own variables their values
+# A variable set from the environment, such as the period, is worked out here and written as a number, and
+# every later use of a variable that holds a number is written as that number.
+set values [interp create]
+foreach {name value} [array get ::env] {
+    $values eval [list set ::env($name) $value]
+}
+set lines {}
+foreach command $commands {
+    if {[regexp {^\s*(if|set)\s} $command] && [string match "*::env(*" $command]} {
+        set before [$values eval {info vars}]
+        $values eval $command
+        foreach name [$values eval {info vars}] {
+            if {$name ni $before && $name ne "env"} {
+                lappend lines [format "set %s %s" $name [$values eval [list set $name]]]
+            }
+        }
+        continue
+    }
+    if {[regexp {^\s*set\s+(\w+)\s+(\[expr\s+\{[^\[\]]*\}\])\s*$} $command -> name value]} {
+        $values eval [list set $name [$values eval [list subst $value]]]
+    }
+    foreach {whole name} [regexp -all -inline {\$(\w+)\M} $command] {
+        if {[$values eval [list info exists $name]] && [string is double [$values eval [list set $name]]]} {
+            set command [string map [list $whole [$values eval [list set $name]]] $command]
+        }
+    }
+    while {[regexp {\[expr\s+\{([-+*/. 0-9]*)\}\]} $command whole formula]} {
+        set command [string map [list $whole [expr $formula]] $command]
+    }
+    if {$command eq ""} {
+        lappend lines ""
+    } else {
+        lappend lines {*}[split $command "\n"]
+    }
+}
+interp delete $values
+
 foreach line $lines {
     if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
         lappend text "# Mean early and late arrivals at $corner, on sign-off's parasitics"

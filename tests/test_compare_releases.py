@@ -289,6 +289,22 @@ class ReleaseComparison(unittest.TestCase):
         self.assertIn("SDC func FF set_output_delay max: 1 of 1 changed, largest increase none, "
                       "largest decrease -11.38 ps on dec_valid", output)
 
+    def test_period_change_is_reported(self):
+        new = self.views("period", sdc=lambda mode: sdc_text(mode).replace("-period 909", "-period 800"))
+        returncode, output = self.compare(new=new)
+        self.assertEqual(returncode, 0, output)
+        self.assertIn("compare_releases: PASS same structure", output)
+        self.assertIn("'create_clock -name clk -period 909 port:clk' became "
+                      "'create_clock -name clk -period 800 port:clk'", output)
+        self.assertIn("SDC: 2 other constraint lines changed in their numbers alone", output)
+
+    def test_moved_clock_fails(self):
+        new = self.views("moved_clock", sdc=lambda mode: sdc_text(mode).replace(
+            "-period 909 [get_ports clk]", "-period 909 [get_ports sym_valid]"))
+        returncode, output = self.compare(new=new)
+        self.assertEqual(returncode, 1, output)
+        self.check_fails(output, "'create_clock -name clk -period 909 port:clk' missing from the new SDC")
+
     def test_scan_length_change_is_reported(self):
         new = self.views("longer", scan=scan_data((12, 13)))
         returncode, output = self.compare(new=new)
