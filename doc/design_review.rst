@@ -522,11 +522,11 @@ below M6 to be clocked by a metal-only fix, as release 1.3.1's was.
        from 2.6 fF to 44.5 fF at SS.
      - medium
      - None in release 1.4, which meets its timing and drop targets with
-       it. The integration notes give the pin's load and the new insertion
-       delays. The allowance is to be set again from release 1.4's memory
-       hold at sign-off, with the memories kept below the tree's root
-       buffer.
-     - Run 040's view comparison. Open.
+       it. Release 1.5 sets the allowance to 5 ps, since release 1.4's
+       memory inputs lost at most 4.7 ps of hold from the tree stage to
+       sign-off, and keeps the memories below the tree's root buffer.
+     - Run 040's view comparison; run 045: the ``clk`` pin loads 2.52 fF
+       at SS and drives the root buffer alone (``make clock-pin-load``).
 
 
 Release 1.5 implementation plan

@@ -3,16 +3,16 @@ Integration notes
 
 ``ldpc_decoder`` is a flat hard block for ASAP7 with the metal stack cut to
 M1 to M7. The chip carries 32 copies, four for each port of the octal PHY,
-and each copy takes one frame every 1,408 cycles of its 1.1 GHz core clock.
-This page lists what you need to place, connect, power, time and test the
-block at the chip level. Ports, registers and frame formats are in the
-interface description. Release 1.4 hands off the database of run 040,
-release 1.3.1's function built again from the RTL in every layer. It
-replaces release 1.3.1 in the chip: the outline, pins, supply bumps, grid
-and port budgets are the same, but the clock pin's load, every insertion
-delay and timing arc of the views and the scan chains' contents changed.
-Every figure on this page is release 1.4's, and the release notes give those
-of the earlier releases.
+and each copy takes one frame every 1,280 ns, 1,408 cycles of the 1.1 GHz
+core clock. This page lists what you need to place, connect, power, time
+and test the block at the chip level. Ports, registers and frame formats are
+in the interface description. Release 1.5 hands off the database of run
+045, signed off with the core clock at 1.25 GHz and again at 1.1 GHz, so you
+can run it at either clock. It replaces release 1.4 in the chip: the
+outline, pins, supply bumps, grid, port budgets and scan chains are the
+same, and the ``clk`` pin drives one buffer again, but every insertion delay
+and timing arc of the views changed. Every figure on this page is release
+1.5's, and the release notes give those of the earlier releases.
 
 Outline and placement
 ---------------------
@@ -92,25 +92,23 @@ registers to meet their hold requirement.
 =============== ======== ================ ================ ================
 clock           corner   earliest         latest           mean
 =============== ======== ================ ================ ================
-``clk``         SS       119.3 ps         242.6 ps         274.4 ps
-``clk``         TT       93.9 ps          195.5 ps         202.7 ps
-``clk``         FF       77.6 ps          172.8 ps         169.6 ps
-``s_axi_aclk``  SS       267.3 ps         276.6 ps         271.4 ps
-``s_axi_aclk``  TT       198.1 ps         204.7 ps         198.8 ps
-``s_axi_aclk``  FF       158.6 ps         164.4 ps         158.2 ps
+``clk``         SS       133.1 ps         234.9 ps         211.3 ps
+``clk``         TT       103.5 ps         188.2 ps         163.6 ps
+``clk``         FF       86.4 ps          163.7 ps         138.8 ps
+``s_axi_aclk``  SS       204.8 ps         214.4 ps         209.4 ps
+``s_axi_aclk``  TT       154.3 ps         162.1 ps         155.8 ps
+``s_axi_aclk``  FF       125.2 ps         132.3 ps         125.9 ps
 =============== ======== ================ ================ ================
 
-The ``clk`` pin loads 44.5 fF at SS (46.3 fF at FF), against 2.6 fF in
-release 1.3.1, because the clock tree stage feeds three memories' clock
-buffers, at the north edge and beside the check state memories, from the
-port net itself (design review, finding 36). The mean arrivals count from
-the SDC's driving cell, a ``BUFx4``, whose delay into that load lies in
-them and not in the Liberty's clock tree paths, so the latest path at SS
-reads less than the mean. Size the chip's clock driver at each copy's pin
-for that load, and balance its tree to the new insertion delays, which at
-SS are 60 to 107 ps shorter than release 1.3.1's.
+The ``clk`` pin drives the tree's root buffer alone and loads 2.52 fF at SS
+(3.02 fF at FF), against 44.5 fF in release 1.4, whose tree stage fed three
+memories' clock buffers from the port net (design review, finding 36).
+``make clock-pin-load`` holds it to 5 fF and one pin. Balance the chip's
+tree to the insertion delays above, which are the same at either core
+clock.
 
-Both clocks run at 100 MHz, in phase, in scan shift.
+Both clocks run at 100 MHz, in phase, in scan shift. For the 1.25 GHz grade
+``s_axi_aclk`` runs at 625 MHz, still divided by two from ``clk``.
 
 Resets
 ------
@@ -127,28 +125,33 @@ Timing budgets
 --------------
 
 The block was closed against these external delays, counted from the mean
-clock arrival at the block's own registers. The chip must keep within them.
-The numeric SDC files of the hand-off views give each delay as a number
-against that arrival at each corner.
+clock arrival at the block's own registers. The chip must keep within them
+at either clock. The symbol, decoded and AXI budgets are times, so they
+take a larger share of the faster clock's period. The numeric SDC files of
+the hand-off views give each delay as a number against that arrival at each
+corner.
 
-=============== ====================== =============================================
-interface       external delay         note
-=============== ====================== =============================================
-symbol input    590 ps in, 590 ps out  the port's dealer drives four decoders, so the input is registered right behind the west pins, and from release 1.2 ``sym_valid`` also enables the data register's clock gate there
-decoded output  410 ps in, 410 ps out
-AXI4-Lite       910 ps in and out      half of the AXI period
-other ports     50% of their period    resets bounded only by their synchronizers' first stage
-=============== ====================== =============================================
+=============== ====================== ============= ============= =============================================
+interface       external delay         share at      share at      note
+                                       1.1 GHz       1.25 GHz
+=============== ====================== ============= ============= =============================================
+symbol input    590 ps in, 590 ps out  65%           74%           the port's dealer drives four decoders, so the input is registered right behind the west pins, and from release 1.2 ``sym_valid`` also enables the data register's clock gate there
+decoded output  410 ps in, 410 ps out  45%           51%
+AXI4-Lite       910 ps in and out      50%           57%           of the AXI period
+other ports     50% of their period    50%           50%           resets bounded only by their synchronizers' first stage, within one period of their clock
+=============== ====================== ============= ============= =============================================
 
 Power
 -----
 
-The block draws 43.0 mW at TT on the workload (42.981 mW in run 040,
-against 43.326 mW in release 1.3.1, 43.709 mW in release 1.2 and 46.98 mW in
-releases 1.0 and 1.1), of which the ten memories take 18.9 mW, the
-specification's figure for them, since the kit's memory views carry only a
-placeholder. Every supply current returns through VSS, so both rails carry
-the same 61 mA at 0.7 V. The workload keeps the decoder busy, with a frame
+The block draws 43.2 mW at TT on the workload at 1.1 GHz and 46.5 mW at
+1.25 GHz (43.202 and 46.529 mW in run 045, against 42.981 mW in release 1.4
+at 1.1 GHz). The ten memories take 18.9 mW of it at either clock, the
+specification's figure for them at 1.1 GHz, since the kit's memory views
+carry only a placeholder; at 1.25 GHz they may draw up to 1,250/1,100 of it,
+21.3 mW, which sign-off does not add but the drop estimate below does. Every
+supply current returns through VSS, so both rails carry 62 mA at 1.1 GHz and
+66 mA at 1.25 GHz at 0.7 V. The workload keeps the decoder busy, with a frame
 every 1,302 cycles, so a chip whose ports carry less traffic
 draws less, since the gated stages then stop.
 
@@ -166,7 +169,9 @@ M7    vertical   16.60%
 ===== ========== ============
 
 With the 12 bumps of each net as ideal sources, the block's own static drop
-is 1.73% on VDD and 1.95% on VSS, against the limit of 3% for each rail.
+is 1.85% on VDD and 2.21% on VSS at 1.25 GHz (2.01% at worst at 1.1 GHz),
+against the limit of 3% for each rail. With the memories' power scaled to
+1.25 GHz, the project's own estimate gives 1.98% and 2.32%.
 That limit is the block's share of the chip's budget, so the chip's own drop
 from its supply to the bumps adds to these figures.
 
@@ -195,11 +200,10 @@ nine others of 1 to 13    786    true      ``clk`` (786)
 15                        786    true      ``clk`` (742), lockup latch, ``s_axi_aclk`` (44)
 ========================= ====== ========= ===========================================
 
-Release 1.4's chains keep the number of chains and the clock domain split
-of the earlier releases, but hold other flops, and 14 of them change their
-length by one to three flops and with it their output polarity against
-release 1.3.1's. A chip's test program for release 1.3.1 must take release
-1.4's scan description. The 39 spare flops are on no chain.
+Release 1.5's chains have release 1.4's number, lengths, output
+polarities and clock domain split, but hold other flops, since the block
+was built again. A chip's test program for release 1.4 must take release
+1.5's scan description. The 42 spare flops are on no chain.
 
 ``ldpc_decoder_scan.txt`` and ``.json`` in the hand-off views give every
 chain, and the JSON file every element in shift order.
@@ -207,8 +211,8 @@ chain, and the JSON file every element in shift order.
 Spare cells
 -----------
 
-Release 1.4 carries 39 clusters of spare cells, 645 cells in all (1.25% of
-the 51,517 placed cells and 0.90% of their area), for metal-only ECOs on
+Release 1.5 carries 42 clusters of spare cells, 693 cells in all (1.33% of
+the 52,102 placed cells and 0.96% of their area), for metal-only ECOs on
 the production masks. Each cluster holds the kinds of cell that the block's
 logic uses most, at its main threshold voltage (RVT) and a small drive, as
 in release 1.3:
@@ -248,7 +252,7 @@ within 4 um of the core's edges, under the pins. The floorplan keeps no
 channel clear of logic, so the channels between the memories hold clusters
 too.
 
-Every placed logic cell has a whole cluster within 29.05 um (run 041; Manhattan, from
+Every placed logic cell has a whole cluster within 27.70 um (run 045; Manhattan, from
 the cell's centre to the farthest cell of the cluster), against the
 specification's 30 um. ``make spare-census`` gives the census by master and
 by cluster, the reach and the spares beside the AXI block, from the final
@@ -260,26 +264,27 @@ the AXI block and the spares beside it.
 ========= ======== ======== ======= ========= ======== ======== =======
 cluster   x (um)   y (um)   gate    cluster   x (um)   y (um)   gate
 ========= ======== ======== ======= ========= ======== ======== =======
-c00       190.6    40.1     yes     c20       189.9    108.4    yes
-c01       206.1    7.2      no      c21       48.1     118.4    no
-c02       162.2    12.4     yes     c22       36.1     34.2     yes
-c03       226.1    36.5     no      c23       146.4    100.3    no
-c04       184.2    34.3     yes     c24       126.3    42.4     yes
-c05       158.1    6.9      no      c25       66.1     52.5     no
-c06       234.1    10.5     yes     c26       104.3    102.3    yes
-c07       184.1    8.5      no      c27       134.1    136.5    no
-c08       218.1    18.4     yes     c28       102.2    14.3     yes
-c09       196.1    20.4     no      c29       198.1    138.4    no
-c10       208.1    30.5     yes     c30       174.3    67.0     yes
-c11       222.2    7.2      no      c31       136.1    18.4     no
-c12       138.2    82.2     yes     c32       22.1     78.3     yes
-c13       100.1    68.3     no      c33       234.2    70.3     no
-c14       116.2    112.5    yes     c34       204.1    82.3     yes
-c15       171.9    74.5     no      c35       52.2     146.5    no
-c16       32.5     82.6     yes     c36       98.1     142.6    yes
-c17       144.3    46.4     no      c37       58.1     7.0      yes
-c18       70.0     90.5     yes     c38       26.1     8.4      yes
-c19       90.2     39.0     no
+c00       188.3    40.2     yes     c21       130.1    122.3    no
+c01       162.2    14.3     no      c22       190.3    118.5    yes
+c02       205.5    7.3      yes     c23       34.0     36.5     no
+c03       224.1    34.4     no      c24       102.3    22.8     yes
+c04       158.1    8.4      yes     c25       136.2    24.2     no
+c05       234.1    10.4     no      c26       106.0    108.7    yes
+c06       194.3    36.0     yes     c27       66.3     90.7     no
+c07       184.1    10.4     no      c28       158.0    100.2    yes
+c08       218.2    16.5     yes     c29       214.2    66.6     no
+c09       208.1    28.5     no      c30       112.1    82.6     yes
+c10       196.0    18.5     yes     c31       234.2    54.5     no
+c11       228.2    22.5     no      c32       8.1      60.5     yes
+c12       144.1    76.5     yes     c33       98.2     144.3    no
+c13       120.2    104.4    no      c34       202.1    92.3     yes
+c14       86.5     78.7     yes     c35       48.1     62.5     no
+c15       114.2    54.4     no      c36       200.1    146.3    yes
+c16       32.1     86.4     yes     c37       44.2     144.3    no
+c17       176.2    80.3     no      c38       56.1     7.0      yes
+c18       72.2     44.1     yes     c39       144.2    146.5    no
+c19       156.2    48.5     no      c40       82.1     100.0    yes
+c20       52.1     116.0    yes     c41       26.1     10.4     no
 ========= ======== ======== ======= ========= ======== ======== =======
 
 The places are the centres of each cluster's cells, from the die's
@@ -329,8 +334,11 @@ Every view is timed on the parasitics that sign-off extracted, which go out
 with it, and each Liberty view comes from a layout session of its own.
 ``make abstract-compare`` then checks that the LEF abstract keeps release
 1.3.1's outline and pins, and ``make views-release-compare`` compares the
-views with release 1.3.1's (``tools/views_release_1_3_1``) and writes the
-changes to ``build/views/release_compare.rst``.
+views with release 1.4's (``tools/views_release_1_4``) and writes the
+changes to ``build/views/release_compare.rst``. The views are written for
+the 1.25 GHz grade. The Liberty views and parasitics serve both grades;
+for the numeric SDC files at 1.1 GHz, write the views again with
+``CLK_PERIOD_PS=909`` in the environment.
 
 ============================== ==================================================================
 file                           view
@@ -366,43 +374,45 @@ late, 0.95 early), while the clock-to-output and clock tree arcs do not
 and leave the setup and hold arcs as they are. Timed so, the views agree
 with the block's own timing within 1 ps at SS, TT and FF (runs 022, 025,
 029 and 032), within 1.01 ps for release 1.3.1 (run 034), and with no arc
-beyond the 3 ps tolerance for release 1.4 (run 040). Each corner's view is written in a session that loads that corner
-alone. From release 1.1 the
+beyond the 3 ps tolerance for releases 1.4 and 1.5 (runs 040 and 045).
+Each corner's view is written in a session that loads that corner alone. From release 1.1 the
 views carry no arcs for ``rst_n`` and ``s_axi_aresetn``, because both are
 asynchronous and enter their own synchronizers. Their rules are under
 Resets, and the numeric SDC bounds their delay to the synchronizers.
 
-Changes against release 1.3.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Changes against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pins, their directions, the timing arcs, the SDC files' ports and the
-16 scan chains with their ports and controls are release 1.3.1's. Every
-value changed (run 040, ``make views-release-compare``), read at a 20 ps
-transition and a 10 fF load:
+16 scan chains with their ports, controls, lengths and polarities are
+release 1.4's. The clocks' periods, the bounds on the reset pins and the
+half-period budgets of the other ports are those of the 1.25 GHz grade, and
+every value changed (run 045, ``make views-release-compare``), read at a
+20 ps transition and a 10 fF load:
 
-========================= ================================= =================================
-value                     release 1.3.1 to release 1.4, SS  FF
-========================= ================================= =================================
-``clk`` insertion delay   179.8 to 349.2 ps, now 119.3 to   100.7 to 201.0 ps, now 77.6 to
-                          242.6 ps                          172.8 ps
-``s_axi_aclk`` insertion  315.5 to 354.2 ps, now 267.3 to   168.5 to 195.0 ps, now 158.6 to
-                          276.6 ps                          164.4 ps
-clock-to-output           up to 139.4 ps shorter            up to 52.5 ps shorter, up to
-                                                            4.7 ps longer
-setup at the inputs       from 266.1 ps less to 127.8 ps    from 139.5 ps less to 48.7 ps
-                          more (``s_axi_wdata[11]``)        more
-hold at the inputs        from 116.2 ps less to 60.4 ps     from 43.1 ps less to 37.7 ps
-                          more (``s_axi_awaddr[3]``)        more
-``clk`` pin capacitance   2.6 fF, now 44.5 fF               3.0 fF, now 46.3 fF
-mean arrival, early and    ``clk`` 43.2 and 52.1 ps, AXI     ``clk`` 8.7 and 10.1 ps, AXI
-late, and with it every    68.8 and 80.1 ps earlier          25.7 and 30.1 ps earlier
-numeric SDC port delay
-========================= ================================= =================================
+========================== ================================== ==================================
+value                      release 1.4 to release 1.5, SS     FF
+========================== ================================== ==================================
+``clk`` insertion delay    119.3 to 242.6 ps, now 133.1 to    77.6 to 172.8 ps, now 86.4 to
+                           234.9 ps                           163.7 ps
+``s_axi_aclk`` insertion   267.3 to 276.6 ps, now 204.8 to    158.6 to 164.4 ps, now 125.2 to
+                           214.4 ps                           132.3 ps
+clock-to-output            up to 147.2 ps shorter, up to      up to 67.3 ps shorter, up to
+                           28.1 ps longer                     4.8 ps longer
+setup at the inputs        from 165.8 ps less to 48.1 ps      from 57.1 ps less to 36.8 ps
+                           more (``s_axi_wstrb[0]``)          more
+hold at the inputs         from 56.4 ps less to 21.6 ps       up to 35.7 ps less
+                           more (``sym_data[21]``)
+``clk`` pin capacitance    44.5 fF, now 2.52 fF               46.3 fF, now 3.02 fF
+``test_mode`` capacitance  15.2 fF, now 32.3 fF               15.7 fF, now 33.1 fF
+========================== ================================== ==================================
 
-A chip that held release 1.3.1 must time the block again with release
-1.4's views, balance its clocks to the new insertion delays and take the
-new scan description. The port budgets themselves, counted from the mean
-arrival, are unchanged.
+The ``test_mode`` net now also reaches the select cell of ``sym_ready``'s
+reset mask beside the symbol pins, so size the driver of ``test_mode``,
+which is static in operation, for the new load. A chip that held release
+1.4 must time the block again with release 1.5's views, balance its clocks
+to the new insertion delays and take the new scan description. The port
+budgets themselves, counted from the mean arrival, are unchanged.
 
 Known limits
 ------------
@@ -415,11 +425,11 @@ the RTL survives the testbench, a decoding context's flush flag kept
 through a reset, and the verification document gives the argument that it
 changes no output.
 
-The ``clk`` pin's load of 44.5 fF comes from three memory clock buffers on
-the port net (Clocks), a consequence of the memories' routing allowance in
-the clock tree stage, to be set again in a later release. Every logic cell
-has a whole spare cluster within 29.05 um, just inside the specification's
-30 um, so a later ECO that places cells must keep to that. The spare flops
+The symbol inputs keep the least setup margin of the block at 1.25 GHz,
++17.6 to +21.6 ps at SS, since their hold at FF needs delay within the same
+590 ps budget. Every logic cell has a whole spare cluster within 27.70 um,
+inside the specification's 30 um, so a later ECO that places cells must keep
+to that. The spare flops
 beside the AXI block can be clocked by a metal-only fix through the read
 gate's leaf net alone, since every other ``s_axi_aclk`` net near them is
 wired on M6.

@@ -10,6 +10,7 @@ ECO laid in.
 ======= ======== ============================================================== ================
 release commit   change                                                         signed off in
 ======= ======== ============================================================== ================
+1.5     fa80c2d  1.25 GHz grade of release 1.4, clock pin on one buffer         runs 045, 046
 1.4     a8a68ba  release 1.3.1 built again, hold buffers cut, spares by AXI     runs 040, 041
 1.3.1   1aa5fe8  STATUS register, as a metal-only ECO on release 1.3's spares   runs 034, 036
 1.3     3bbace7  spare cells for metal-only ECOs, memory hold at its cause      runs 032, 033
@@ -17,6 +18,59 @@ release commit   change                                                         
 1.1     952dce8  SLVERR responses, as a functional ECO on release 1.0           runs 023, 026
 1.0     39e90ff  first release                                                  runs 020, 021
 ======= ======== ============================================================== ================
+
+Release 1.5
+-----------
+
+Release 1.5 is the block's 1.25 GHz speed grade: release 1.4's function, pins, outline and cycle behaviour,
+closed with ``clk`` at 800 ps and ``s_axi_aclk`` at 1,600 ps. The same database signs off at the
+specification's 1.1 GHz, so the chip can take it at either clock. ``constraints/func.sdc`` takes the period
+from ``CLK_PERIOD_PS`` (800 by default), and ``make signoff`` signs the layout off twice, with
+``signoff/ldpc_decoder.toml`` at 1.25 GHz and ``signoff/ldpc_decoder_1g1.toml`` at 1.1 GHz. The port budgets
+keep their absolute values; the other ports' budgets and the reset bounds follow the period.
+
+Release 1.4's database timed at 800 ps failed on 82 ends (run 043): the symbol inputs (-29.4 ps), the recovery
+sums, the frame counter and one demapper parity. Synthesis and repair at 800 ps met all but the symbol inputs.
+Their hold at FF needs some 52 ps of delay, of which the 5% clock derates ask about half, within 141 ps at SS,
+and an RVT buffer costs 2.45 times its FF delay at SS. Nine attempts (run 044) moved the register's clock,
+changed its clock gate or replaced it by a select, and padded hold in SLVT; what closed the class was SLVT for
+every buffer of the flow (2.1 times), a 12 ps hold repair margin where the 15 ps of release 1.4 was sized for
+the old estimate, and ECO steps that each time one corner, as sign-off does.
+
+Other changes: ``sym_ready``'s reset mask gets a select cell of its own off the core's reset net; each 48-bit
+slice of the LLR packer's column register gets a clock gate of its own, which took the LLR packer's
+row-to-column hold buffers from 322 to 41; no memory clock climbs above the tree's root buffer and their
+routing allowance falls from 20 to 5 ps, so the ``clk`` pin drives the root buffer alone (design review,
+finding 36); the ECO stage's last session reports SS setup after its hold step. The views' numeric SDC files
+are written with numbers for the period's variables, and the release comparison reports a changed period as a
+value.
+
+=================================== =================== =================== ===================
+figure                              release 1.4 (040)   release 1.5, 1.1    release 1.5,
+                                                        GHz (045)           1.25 GHz (045)
+=================================== =================== =================== ===================
+setup at SS, functional mode        +79.7 ps            +130.6 ps           +21.6 ps
+hold at FF, both modes              +11.7 ps            +11.6 ps            +11.6 ps
+power at TT on the workload         42.981 mW           43.202 mW           46.529 mW
+logic, without the memories         24.08 mW            24.31 mW            27.61 mW
+clock network                       4.200 mW            4.432 mW            5.032 mW
+static drop, VDD and VSS            1.73%, 1.95%        2.01% worst         1.85%, 2.21%
+placed cells                        51,517              52,102              52,102
+SLVT share                          4.9%                9.5%                9.5%
+hold buffers, register to register  424                 151                 151
+hold buffers in all                 875                 542                 542
+``clk`` pin load at SS              44.5 fF             2.52 fF             2.52 fF
+spares, reach                       645, 29.05 um       693, 27.70 um       693, 27.70 um
+=================================== =================== =================== ===================
+
+The faster grade costs the base product 0.22 mW at 1.1 GHz, about what its clock network draws more (4.432 mW
+against 4.200 mW). ``make signoff`` at commit f17aeee, with ``--record`` (run 045), ended SIGNOFF PASS in both
+configurations with 28 checks each and every goal met; the own checks passed but for the clock pin load
+check's fault test, which caught its planted fault by the pin count while it expected the capacitance, and
+whose expectation was mended at f648f5b. Run 046 is ``make signoff`` from a clean checkout of fa80c2d.
+
+The views keep release 1.4's pins, arcs, SDC ports and scan chains (``make views-release-compare``); the
+scan chains keep their lengths and polarities. The abstract matches release 1.3.1's pin for pin.
 
 Release 1.4
 -----------

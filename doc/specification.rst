@@ -390,12 +390,12 @@ Speed grades
 From release 1.5 one layout serves two grades. The base grade runs ``clk``
 at 909 ps, as above. The fast grade runs it at 800 ps (1.25 GHz) with
 ``s_axi_aclk`` at 1,600 ps, still divided by two. The block behaves the
-same cycle for cycle at either clock, so a frame takes 1,302 cycles at most
-and decoding keeps up with a port (a frame every 1,280 ns) with 7.5% of
-the time to spare at 1.1 GHz and 19% at 1.25 GHz. Both grades are timed at SS (0.63 V, 100 C) for
-setup and at FF for hold, with 27 ps of setup and 8 ps of hold uncertainty
-and 5% derates early and late, 10% on the memories, which have a typical
-view only.
+same cycle for cycle at either clock, so a frame takes 1,302 cycles at most,
+and decoding keeps up with a port (a frame every 1,280 ns) with 7.5% of the
+time to spare at 1.1 GHz and 19% at 1.25 GHz. Both grades are timed at SS
+(0.63 V, 100 C) for setup and at FF for hold, with 27 ps of setup and 8 ps
+of hold uncertainty and 5% derates early and late, 10% on the memories,
+which have a typical view only.
 
 The port budgets are times, not shares of the period, since the wires
 outside the block do not get faster with the clock:

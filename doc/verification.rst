@@ -640,6 +640,42 @@ refusing a valid fix that rewires an input of a gate of the synthesized
 netlist, since it compared every rewired instance exhaustively at a D pin.
 Rewired gates are now compared through the registers that they feed.
 
+Release 1.5 changes
+-------------------
+
+Release 1.5 changes the RTL in two places, neither visible at a port in any
+cycle. ``sym_ready``'s reset mask comes from a select cell of its own on the
+core synchronizer's second stage, which is the same signal as before by a
+different cell, and each 48-bit slice of the LLR packer's column register
+has a clock gate of its own with the column gate's enable. The bench is
+held as it is, and sign-off's lock check holds it to release 1.3.1's
+content. In run 045, at 1.25 GHz and at 1.1 GHz, the bench passed on the RTL
+and on the final netlist, coverage was 100% of lines and branches, the
+mutant draws caught 30 of 30 and 19 of 20 (mutant 95 the survivor as
+before), the equivalence proofs of the synthesized and final netlists
+passed, and sign-off's ``rtl`` check rests 18 of its 39,857 compare points
+on 20,000 random cycles (16 in release 1.4).
+
+The checks that release 1.5 adds are each seen to fail on a bad input:
+
+=============================== ======================================================= ==========================================
+check                           what it holds                                           seen to fail on
+=============================== ======================================================= ==========================================
+``make clock-pin-load``         the ``clk`` port's net at SS: one input pin and at      a memory clock buffer moved onto the port's
+                                most 5 fF of pins and wire                              net (``make clock-pin-load-fault``, in
+                                                                                        ``make signoff``); release 1.4's database
+                                                                                        (44.55 fF, four pins)
+``views-release-compare``       constraint lines whose numbers alone changed are        a clock moved to another port
+                                reported as values, every other difference fails        (``tests/test_compare_releases.py``)
+=============================== ======================================================= ==========================================
+
+In run 045 the fault run of the clock pin load check found the planted
+buffer by its pin count, while the test expected the capacitance limit: with
+the buffer's input moved onto the port's net, the net's extracted wire stays
+as it was and the total reads 4.70 fF. The test now accepts either failure
+(commit f648f5b), and passed on run 045's database. The ECO stage's check
+step and ``scripts/setup_classes.tcl`` report figures and judge nothing.
+
 Demapper lane unit run
 ----------------------
 
