@@ -168,6 +168,7 @@ signoff: platform
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) -D stage=6_final --only parasitics --out $(SIGNOFF_FULL)
 	$(MAKE) --no-print-directory eco
+	mkdir -p $(dir $(SIGNOFF_OUT_BASE))
 	if [ -n "$(SIGNOFF_RECORD)" ]; then \
 	  $(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(SIGNOFF_BASE) > $(SIGNOFF_OUT_BASE).log 2>&1; base=$$?; \
