@@ -10,7 +10,7 @@ ECO laid in.
 ======= ======== ============================================================== ================
 release commit   change                                                         signed off in
 ======= ======== ============================================================== ================
-1.5     fa80c2d  1.25 GHz grade of release 1.4, clock pin on one buffer         runs 045, 046
+1.5     51b82f5  1.25 GHz grade of release 1.4, clock pin on one buffer         runs 045, 047
 1.4     a8a68ba  release 1.3.1 built again, hold buffers cut, spares by AXI     runs 040, 041
 1.3.1   1aa5fe8  STATUS register, as a metal-only ECO on release 1.3's spares   runs 034, 036
 1.3     3bbace7  spare cells for metal-only ECOs, memory hold at its cause      runs 032, 033
@@ -67,7 +67,12 @@ The faster grade costs the base product 0.22 mW at 1.1 GHz, about what its clock
 against 4.200 mW). ``make signoff`` at commit f17aeee, with ``--record`` (run 045), ended SIGNOFF PASS in both
 configurations with 28 checks each and every goal met; the own checks passed but for the clock pin load
 check's fault test, which caught its planted fault by the pin count while it expected the capacitance, and
-whose expectation was mended at f648f5b. Run 046 is ``make signoff`` from a clean checkout of fa80c2d.
+whose expectation was mended at f648f5b. ``signoff run --release`` on run 045's database ended SIGNOFF PASS in
+both configurations with 29 checks passed. From a clean checkout of fa80c2d, ``make signoff`` built run 045's
+final DEF byte for byte and passed at 1.25 GHz with every own check, but never started the 1.1 GHz run, whose
+log folder did not exist yet (run 046). Commit 51b82f5 makes the folder first; from a clean checkout of it ``make signoff`` exited 0 after 43 minutes with
+SIGNOFF PASS at both clocks, all eleven own checks passed, every figure equal to run 045's and the final DEF
+byte for byte run 045's (run 047). CI passed its 14 steps at the same commit.
 
 The views keep release 1.4's pins, arcs, SDC ports and scan chains (``make views-release-compare``); the
 scan chains keep their lengths and polarities. The abstract matches release 1.3.1's pin for pin.

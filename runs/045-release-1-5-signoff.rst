@@ -5,7 +5,8 @@
 (run 044's step 9, with a comment of ``constraints/flow.sdc`` changed), ran the parasitics run and the ECO
 stage, and signed the database off at 1.25 GHz and then at 1.1 GHz, each with ``--record``: SIGNOFF PASS
 with 28 checks passed and every goal met in both. Of the eleven own checks ten passed and the clock pin load
-check's fault test failed (below).
+check's fault test failed (below). ``signoff run --release`` on this database afterwards ended SIGNOFF PASS
+in both configurations with 29 checks passed, the lock and the record (17 of 17) among them.
 
 ::
 
@@ -152,4 +153,5 @@ The clock pin load check's fault run (``make clock-pin-load-fault``) planted a m
 net's extracted wire stays as it was and the total read 4.70 fF. The test's expectation was mended at
 f648f5b to accept either failure, and it then passed on this database. The first ``make views`` stopped
 at the numeric SDC, whose writer could not read the period's variables, and the release comparison took the
-changed periods for structural differences; both were mended at fa80c2d before the views above were written.
+changed periods for structural differences; both were mended at fa80c2d before the views above were
+written.

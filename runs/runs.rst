@@ -53,7 +53,8 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 043_  release 1.4's database timed at 800 ps        -29.4     -1,116    +12.2      n/a       n/a       17,202 (48%)      commit a8a68ba
 044_  nine attempts at 800 ps, step 9 after ECO     +16.2     0         +11.3      0         n/a       17,188 (48%)      commit 6fdee06
 045_  make signoff: release 1.5, PASS at both       +21.6     0         +11.6      0         0         17,188 (48%)      commit f17aeee
-046_  make signoff of release 1.5's commit          see 046   n/a       n/a        n/a       n/a       n/a               commit fa80c2d
+046_  make signoff of fa80c2d, 1.1 GHz not run      +21.6     0         +11.6      0         0         17,188 (48%)      commit fa80c2d
+047_  make signoff of release 1.5's commit          +21.6     0         +11.6      0         0         17,188 (48%)      commit 51b82f5
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -98,6 +99,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _044: 044-release-1-5-attempts.rst
 .. _045: 045-release-1-5-signoff.rst
 .. _046: 046-release-1-5-clean-checkout.rst
+.. _047: 047-release-1-5-clean-checkout.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -151,7 +153,9 @@ clock tree stage on, run 039 placed the block again with the rules, the spares b
 figures are those of sign-off. Run 041 rebuilt release 1.4's commit from a clean checkout, and run 042 the
 commit of the CI test fix after it, to the same final DEF byte for byte.
 
-Runs 043 to 046 are release 1.5, with the core clock at 800 ps. Run 043 timed release 1.4's database at
+Runs 043 to 047 are release 1.5, with the core clock at 800 ps. Run 043 timed release 1.4's database at
 800 ps on sign-off's parasitics. Run 044's row is the ECO stage's own SS session after its hold step and
 the worst hold on sign-off's parasitics of its last step. Run 045's figures are those of the 1.25 GHz
-sign-off; at 1.1 GHz the same database has +130.6 ps of setup.
+sign-off; at 1.1 GHz the same database has +130.6 ps of setup. Runs 046 and 047 rebuilt release 1.5 from
+clean checkouts to run 045's final DEF byte for byte; run 046 never started its 1.1 GHz sign-off, which
+commit 51b82f5 mends.
