@@ -28,9 +28,10 @@ min = 0.010
 figure = "power_mw"
 max = 44.1
 
+# Release 1.1's sustained rate: frame ends that more frames follow, 1,312 cycles a frame
 [[goal]]
 figure = "bench_frame_interval_cycles"
-max = 1302
+max = 1312
 
 [[goal]]
 figure = "bench_latency_cycles"
