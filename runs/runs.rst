@@ -55,6 +55,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 045_  make signoff: release 1.5, PASS at both       +21.6     0         +11.6      0         0         17,188 (48%)      commit f17aeee
 046_  make signoff of fa80c2d, 1.1 GHz not run      +21.6     0         +11.6      0         0         17,188 (48%)      commit fa80c2d
 047_  make signoff of release 1.5's commit          +21.6     0         +11.6      0         0         17,188 (48%)      commit 51b82f5
+048_  make signoff with the corrected bench         +21.6     0         +11.6      0         0         17,188 (48%)      commit 4fab4b8
 ====  ===========================================  ========  ========  =========  ========  ========  ================  ==================
 
 .. _001: 001-first-synthesis.rst
@@ -100,6 +101,7 @@ Run   Stage reached                                WNS (ps)  TNS (ps)  Hold (ps)
 .. _045: 045-release-1-5-signoff.rst
 .. _046: 046-release-1-5-clean-checkout.rst
 .. _047: 047-release-1-5-clean-checkout.rst
+.. _048: 048-frame-interval-window.rst
 
 Runs 008 and 009 differ in their RTL. Runs 009 to 012 were placed from a netlist of 44,864 cells that was
 synthesized from the RTL of commit f2864e8 (the uncoded bits of the recovery in four gated registers), on a
@@ -159,3 +161,6 @@ the worst hold on sign-off's parasitics of its last step. Run 045's figures are 
 sign-off; at 1.1 GHz the same database has +130.6 ps of setup. Runs 046 and 047 rebuilt release 1.5 from
 clean checkouts to run 045's final DEF byte for byte; run 046 never started its 1.1 GHz sign-off, which
 commit 51b82f5 mends.
+
+Run 048 rebuilt release 1.5's database on a new machine with the bench's corrected frame interval window and
+the goals that follow from it, and recorded the sign-off figures; the layout is run 045's byte for byte.

@@ -1,5 +1,5 @@
 name,figure,value
-ldpc_decoder,bench_frame_interval_cycles,1302
+ldpc_decoder,bench_frame_interval_cycles,1312
 ldpc_decoder,bench_latency_cycles,2499
 ldpc_decoder,cell_area_um2,8717.56
 ldpc_decoder,core_area_um2,35677.5
@@ -14,7 +14,7 @@ ldpc_decoder,setup_slack_ns,0.021622
 ldpc_decoder,synth_cells,45489
 ldpc_decoder,timed_endpoints,53740
 ldpc_decoder,wire_length_um,473374
-ldpc_decoder_1g1,bench_frame_interval_cycles,1302
+ldpc_decoder_1g1,bench_frame_interval_cycles,1312
 ldpc_decoder_1g1,bench_latency_cycles,2499
 ldpc_decoder_1g1,cell_area_um2,8717.56
 ldpc_decoder_1g1,core_area_um2,35677.5
