@@ -151,9 +151,10 @@ specification's figure for them at 1.1 GHz, since the kit's memory views
 carry only a placeholder; at 1.25 GHz they may draw up to 1,250/1,100 of it,
 21.3 mW, which sign-off does not add but the drop estimate below does. Every
 supply current returns through VSS, so both rails carry 62 mA at 1.1 GHz and
-66 mA at 1.25 GHz at 0.7 V. The workload keeps the decoder busy, with a frame
-every 1,302 cycles, so a chip whose ports carry less traffic
-draws less, since the gated stages then stop.
+66 mA at 1.25 GHz at 0.7 V. The workload keeps the decoder busy: it offers
+frames at the 1,408-cycle period and then back to back, which the block takes
+one every 1,312 cycles, so a chip whose ports carry less traffic draws less,
+since the gated stages then stop.
 
 The grid has rails on M1 and M2 and straps on M5, M6 and M7. It takes these
 shares of each layer's tracks from M3 up, against the limit of 20%:

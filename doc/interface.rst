@@ -43,8 +43,12 @@ A beat is transferred at a rising edge of ``clk`` where ``sym_valid`` and
 ``sym_ready`` are both high. ``sym_data`` and ``sym_last`` are sampled with
 it. ``sym_ready`` is a registered output. It is low while the core is in
 reset, and it falls when no message slot or symbol slot is free for a new
-frame or when the demapper is still busy with earlier beats. The sender may
-hold ``sym_valid`` low between any two beats.
+frame or when the demapper is still busy with earlier beats. The beat right
+after one with an early ``sym_last``, or with the ``sym_last`` that ends a
+discard, can be accepted while no slot is free. It then waits in the block,
+with ``sym_ready`` low, until a slot frees. The sender may hold
+``sym_valid`` low between any two beats. The sender may also lower
+``sym_valid`` before its beat is taken.
 
 A frame is 256 beats, the last with ``sym_last``. A frame with ``sym_last``
 on an earlier beat is dropped, and the following beat starts a new frame. A
@@ -60,7 +64,8 @@ Decoded output
 A beat is taken at a rising edge of ``clk`` where ``dec_valid`` and
 ``dec_ready`` are both high. While ``dec_valid`` is high and ``dec_ready``
 low, ``dec_data``, ``dec_last`` and ``dec_fail`` hold. ``dec_valid`` is low
-while the core is in reset. Frames leave in the order in which their first
+while the core is in reset. ``dec_valid`` can be low between the beats of a
+frame. Frames leave in the order in which their first
 input beats were accepted, 51 beats each, also when a later frame stops
 early and ends its decoding first, and the decoder stalls once its memories
 are full while the output is held. ``dec_fail`` is valid only with
@@ -74,8 +79,10 @@ Throughput and latency
 
 At six iterations without early stop and without backpressure, the block
 takes one frame every 1,408 cycles, and the last output beat of a frame
-leaves at most 2,750 cycles after its first input beat was accepted. Early
-stop shortens both.
+leaves at most 2,750 cycles after its first input beat was accepted, for
+frames whose first beats are offered 1,408 cycles apart. Early stop
+shortens both. Offered back to back at six iterations, frames are taken one
+every 1,312 cycles.
 
 Register map
 ------------
@@ -106,11 +113,18 @@ offset name             access reset        fields
 ====== ================ ====== ============ ====================================================
 
 Other bits of CONFIG and STATUS read as zero. ``wstrb`` selects the bytes of CONFIG that
-a write changes. The counters wrap at 2^32. The decoder takes CONFIG when a
-frame's decoding starts, so a write affects the frames that start after it.
-A frame counts in FRAMES_OUT, FRAMES_FAILED and ITERATIONS when its first
-output beat is offered. A blank frame counts in FRAMES_OUT and FRAMES_FAILED
-and adds nothing to ITERATIONS.
+a write changes. The counters wrap at 2^32. A frame takes CONFIG after its
+last input beat is accepted and before its first output beat is offered, so
+a write that takes effect no later than the edge of a frame's last input
+beat applies to that frame.
+
+A frame counts in FRAMES_OUT, FRAMES_FAILED and ITERATIONS at the first
+``clk`` edge at which ``dec_valid`` is high with its first beat. A blank
+frame counts in FRAMES_OUT and FRAMES_FAILED and adds nothing to
+ITERATIONS. FRAMES_DROPPED counts a dropped frame at most eight cycles after
+the beat that decides the drop is accepted (the beat with the early
+``sym_last``, or the 256th beat without one), or, for a beat that waited for
+a slot, at most eight cycles after ``sym_ready`` is next high.
 
 STATUS
 ------
@@ -192,7 +206,7 @@ taken there has been delivered.
 ================== ================================================================================
 reset              effect
 ================== ================================================================================
-core alone         every frame held is lost (up to four), and a frame being sent stops without ``dec_last``; counters and STATUS clear, CONFIG keeps its value; the first beat accepted after the release starts a frame. The sender must restart its dealing and collecting order
+core alone         every frame held is lost (up to four, and the first beat of a fifth that waits for a slot), and a frame being sent stops without ``dec_last``; counters and STATUS clear, CONFIG keeps its value; the first beat accepted after the release starts a frame. The sender must restart its dealing and collecting order
 AXI alone          CONFIG returns to its reset value and an access in progress is dropped; decoding goes on, and STATUS and the counters keep their values. From release 1.1 the first access after the release gets the response of its own address
 ================== ================================================================================
 

@@ -7,6 +7,9 @@ a clean checkout and signs it off. Check out the commit, make ``build/`` a folde
 eco-views RUN=nnn`` for their views instead, since their databases are those of releases 1.0 and 1.3 with an
 ECO laid in.
 
+The frame interval is the mean spacing of frame ends that more frames follow, back to back. Every release's
+RTL, from 1.0 to 1.5, gives 1,312 cycles by that measure (run 048's record).
+
 ======= ======== ============================================================== ================
 release commit   change                                                         signed off in
 ======= ======== ============================================================== ================
@@ -201,7 +204,7 @@ spare cells, clusters               none                         660, 40
 hold buffers                        2,306                        4,076
 placed cells, cell area             51,091, 8,731 um2            52,451, 8,859 um2
 scan flops, chains                  12,565 on 16                 12,565 on 16, 40 spare flops off them
-frame interval, latency             1,302, 2,499 cycles          1,302, 2,499 cycles
+frame interval, latency             1,312, 2,499 cycles          1,312, 2,499 cycles
 bench, coverage, mutants            pass; 100%; 30/30, 19/20     pass; 100%; 30/30, 19/20
 =================================== ============================ ============================
 
@@ -240,7 +243,7 @@ static drop, VDD and VSS            1.75%, 1.96%                 1.73%, 1.91%
 synthesized cells, clock gates      45,837, 66                   44,634, 75
 hold buffers                        1,082                        2,306
 scan flops, chains                  12,565 on 16                 12,565 on 16
-frame interval, latency             1,302, 2,499 cycles          1,302, 2,499 cycles
+frame interval, latency             1,312, 2,499 cycles          1,312, 2,499 cycles
 bench, coverage, mutants            pass; 100%; 30/30, 19/20     pass; 100%; 30/30, 19/20
 =================================== ============================ ============================
 

@@ -74,6 +74,11 @@ block column order, the information layout ``k[j]`` and the acceptance checks
 independent parity columns) are given in the code derivation section of the
 reference model's documentation.
 
+This derivation of H, with its choice of cosets, the block column order and
+the information layout ``k[j]`` are this specification's own. Their
+conformance with IEEE 802.3 clause 55 has not been checked, so frames
+encoded by another 10GBASE-T PHY are not known to decode.
+
 DSQ128 mapping
 --------------
 
@@ -97,6 +102,9 @@ u2         ``k[1]``
 The four coded bits name one of 16 cosets of eight points. Points of one coset
 are at least 4 sqrt(2) level steps apart, four times the distance of the
 constellation.
+
+This labelling is this specification's own. Its conformance with the DSQ128
+labelling of IEEE 802.3 clause 55 has not been checked.
 
 Demapper
 --------
@@ -262,7 +270,9 @@ Frame slots and flow
 ~~~~~~~~~~~~~~~~~~~~
 
 The message memory holds four frames (loading, two decoding, one done) and
-the symbol memory three. A frame is given a message slot and a symbol slot,
+the symbol memory three. Besides them, the first beat of a fifth frame can
+wait in the input register for a slot (interface description, Symbol
+input). A frame is given a message slot and a symbol slot,
 and its place in the output order, when its first beat is accepted. It is
 then loaded, waits for one of the two decoding contexts, decodes, is flushed
 and waits to be unloaded. Frames are unloaded and sent in the order in which
@@ -285,8 +295,9 @@ comes, and is unloaded in its turn as a *blank frame*: 51 beats whose data
 are all zero, with ``dec_fail`` set on the last. So every run of input beats
 that ends with ``sym_last`` gives exactly one output frame, and a receiver
 that deals frames to several decoders and collects them in turn stays
-aligned. A blank frame counts in FRAMES_OUT and FRAMES_FAILED when it is
-offered and adds no iterations. The reference model applies the same
+aligned. A blank frame counts in FRAMES_OUT and FRAMES_FAILED at the first
+``clk`` edge at which ``dec_valid`` is high with its first beat, and adds no
+iterations. The reference model applies the same
 framing rules to a stream of accepted beats and gives the same frames, blank
 ones included, in the same order.
 
@@ -322,8 +333,10 @@ The core runs on ``clk`` (909 ps, 1.1 GHz). The AXI4-Lite slave runs on
 block with its rising edges on every second ``clk`` edge. From release 1.5
 the block also closes at 1.25 GHz (see Speed grades). The two clocks are
 timed together, and no signal between them needs a synchronizer.
-Configuration registers live in the AXI domain and are taken by the core at
-the start of each frame. Counters live in the core domain.
+Configuration registers live in the AXI domain. A frame takes CONFIG after
+its last input beat is accepted and before its first output beat is
+offered, so a write that takes effect no later than the edge of a frame's
+last input beat applies to that frame. Counters live in the core domain.
 
 From release 1.1 the AXI slave answers a write to any offset but CONFIG, and
 a read of an unlisted offset, with SLVERR, as the interface description's
@@ -370,7 +383,8 @@ synchronizer output is bypassed from the pin.
 
 A reset of the core alone empties the decoder. Every frame that the block
 holds is lost, up to four: the one loading, the two decoding and the one
-that waits or is being sent, whose output then stops without ``dec_last``.
+that waits or is being sent, whose output then stops without ``dec_last``,
+and the first beat of a fifth that waits for a slot.
 No blank frame stands in for them. ``sym_ready`` and ``dec_valid`` are low
 during the reset, the counters return to zero and the configuration
 registers keep their values. The block then accepts the next beat as the
@@ -382,7 +396,7 @@ resetting the port's decoders together.
 
 A reset of the AXI domain alone returns the configuration registers to their
 reset values and drops an access in progress. Decoding goes on, and a frame
-that starts after the reset uses the reset values.
+whose last input beat is accepted after the reset uses the reset values.
 
 Speed grades
 ------------
@@ -390,9 +404,10 @@ Speed grades
 From release 1.5 one layout serves two grades. The base grade runs ``clk``
 at 909 ps, as above. The fast grade runs it at 800 ps (1.25 GHz) with
 ``s_axi_aclk`` at 1,600 ps, still divided by two. The block behaves the
-same cycle for cycle at either clock, so a frame takes 1,302 cycles at most,
-and decoding keeps up with a port (a frame every 1,280 ns) with 7.5% of the
-time to spare at 1.1 GHz and 19% at 1.25 GHz. Both grades are timed at SS
+same cycle for cycle at either clock. Offered back to back, frames are taken
+one every 1,312 cycles, so decoding keeps up with a port (a frame every
+1,280 ns, 1,408 cycles at 1.1 GHz and 1,600 at 1.25 GHz) with 6.8% of the
+time to spare at 1.1 GHz and 18% at 1.25 GHz. Both grades are timed at SS
 (0.63 V, 100 C) for setup and at FF for hold, with 27 ps of setup and 8 ps
 of hold uncertainty and 5% derates early and late, 10% on the memories,
 which have a typical view only.

@@ -71,7 +71,7 @@ sign-off command makes.
 ================== ================== ===================================================================================
 run                sets               what it covers
 ================== ================== ===================================================================================
-``workload``       workload           12 frames at the 1,408-cycle period, then 10 back to back, with ``dec_ready`` high; both figures and the activity for power
+``workload``       workload           13 frames at the 1,408-cycle period, then 9 back to back, with ``dec_ready`` high; both figures and the activity for power
 ``noisy``          noisy              early stop; ``sym_valid`` low in 30% of cycles and ``dec_ready`` low in 40%, at random; FRAMES_OUT and ITERATIONS read during traffic and bounded by what the bench saw before and after each read
 ``noisy +seed=2``  noisy              the same with another random pattern
 ``backpressure``   noisy              ``dec_ready`` low for 100 to 600 cycles at a time between random stretches, with the input always offered
@@ -103,9 +103,9 @@ data first), and such a read must return the value from before the write.
 It then decodes the offsets set, writes the CONFIG of offset0 200 cycles
 after the last offsets frame could start decoding (in the run, before the
 last two offsets frames have left), and decodes the offset0 frames. Both
-sets must match their own model results, which shows that a frame takes
-CONFIG when it starts and keeps it. Every frame of both sets is decoded
-here, so no other run is needed for them.
+sets must match their own model results, which shows that a frame keeps
+the CONFIG that it took (interface description, Register map). Every frame
+of both sets is decoded here, so no other run is needed for them.
 
 The ``reset_core`` run uses the workload set, whose CONFIG differs from the
 reset value. It pauses the input after beat 127 of frame 3 and holds the
@@ -236,14 +236,16 @@ when one of them is not taken within its own period.
 ========================== ======= ======= ==================================================================
 figure                     value   limit   measured as
 ========================== ======= ======= ==================================================================
-``latency_cycles``         2,499   2,750   worst time from first input beat taken to last output beat taken, over the 12 frames at the period
-``frame_interval_cycles``  1,302   1,408   mean spacing of frame ends from the third to the ninth frame back to back
+``latency_cycles``         2,499   2,750   worst time from first input beat taken to last output beat taken, over the first 12 frames at the period
+``frame_interval_cycles``  1,312   1,408   mean spacing of frame ends 14 to 18 (frames counted from 0), the second to the sixth frame back to back, rounded up
 ========================== ======= ======= ==================================================================
 
 The latency of frames at the period settles at 2,435 to 2,471 cycles after
 about eight frames. The worst value belongs to the last of them, whose
 successors arrive back to back. Back to back, the frames finish in pairs,
-736 and 1,888 cycles apart. Both figures are cycle counts of the RTL with
+736 and 1,888 cycles apart, 1,312 cycles a frame. The last pair finishes
+early, since no frame follows it, so the window ends three frames before the
+last. Both figures are cycle counts of the RTL with
 the project's macro models and do not depend on macro timing.
 
 Results
@@ -486,8 +488,8 @@ Release 1.2 clock gating
 
 Release 1.2 changes no function, so its bench is release 1.1's, unchanged.
 On the gated RTL every run passes in Verilator and in the four-state
-simulator with the same frame interval (1,302 cycles) and latency (2,499
-cycles), and the four-state check passes. Sign-off's coverage is 100% of
+simulator with release 1.1's frame interval and latency, and the four-state
+check passes. Sign-off's coverage is 100% of
 834 lines and 387 branches, and its mutants catch 30 of 30 and 19 of 20,
 with mutant 95 the only survivor. The review of the change made hand-made
 faults of the new gate enables (design review, findings 14 to 17), and the
@@ -554,7 +556,7 @@ first with ``read of 0x04: rresp 10, expected 00`` (``axi`` at cycle 52,
 the expected clear one ``clk`` edge early, one edge late, and with a read
 that sees its own edge's event. On the patched RTL all 12 runs pass in
 Verilator and in the four-state simulator, and the four-state check passes.
-The frame interval and latency stay 1,302 and 2,499 cycles.
+The frame interval and latency stay release 1.3's.
 
 Sign-off's random mutant draw took no mutant in the STATUS logic (30 of 30
 and 19 of 20 caught, mutant 95 the survivor as before), so 17 hand-made
