@@ -252,24 +252,25 @@ Results
 -------
 
 Every run passes in Verilator and in the four-state simulator. The times
-are wall-clock seconds on the shared build machine, without the build.
+are wall-clock seconds on the build machine of run 048, without the build,
+with four threads for the four-state simulator.
 
 ================== ====== ======== =========== ============
 run                frames cycles   Verilator   four-state
 ================== ====== ======== =========== ============
-``workload``       22     31,115   0.8         1.0
-``noisy``          16     16,805   0.3         0.6
-``noisy +seed=2``  16     16,591   0.4         0.6
-``backpressure``   16     17,315   0.3         0.6
-``gaps``           8      6,063    0.1         0.4
-``axi``            12     11,285   0.2         0.5
-``reset_core``     24     33,137   1.0         1.1
-``reset_axi``      19     20,715   0.4         0.9
-``last``           20     8,323    0.2         0.4
-``order``          12     10,289   0.2         0.5
-``slots``          12     10,375   0.2         0.4
-``directed1``      17     10,579   0.3         0.5
-all                                  4.5         7.5
+``workload``       22     31,121   0.8         1.5
+``noisy``          16     16,811   0.5         0.9
+``noisy +seed=2``  16     16,597   0.3         0.9
+``backpressure``   16     17,321   0.4         1.0
+``gaps``           8      6,069    0.1         0.6
+``axi``            129    40,187   0.5         1.1
+``reset_core``     24     33,315   0.5         1.2
+``reset_axi``      19     20,817   0.4         0.7
+``last``           20     8,329    0.1         0.6
+``order``          12     10,295   0.2         0.7
+``slots``          12     10,381   0.2         0.7
+``directed1``      17     10,585   0.2         0.7
+all                                  4.1         10.5
 ================== ====== ======== =========== ============
 
 Every run also passes in Verilator from three random starting states and

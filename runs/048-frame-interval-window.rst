@@ -66,3 +66,22 @@ changes in that figure alone. All eleven own checks passed. Every other figure e
 DEF is run 045's byte for byte::
 
     4238283226eb367591171df212f85ec5d94255afef7440bb1151f39a52274cca  7_eco.def
+
+``signoff run --release`` on this database afterwards, each configuration with its own output folder, ended
+SIGNOFF PASS in both, with 29 checks passed, the lock and the record (17 of 17, against the new
+``runs/signoff.csv``) among them::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_decoder_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Bench runs
+----------
+
+The bench's twelve runs at commit 0f1f36b, in Verilator and in the four-state simulator (four threads) on
+the same machine after the sign-off, all passed with the same frames and cycles in both (the verification
+document's results table): 4.1 s in all in Verilator, 10.5 s in the four-state simulator.
+
+CI (``.ci/run``) on a clean clone of commit 0f1f36b with an empty home folder passed its 14 steps in 849 s;
+its bench runs printed ``frame_interval_cycles 1312``.
